@@ -19,7 +19,7 @@ B := $(BUILD_DIR)
 CONFIG := flow/config.tcl flow/load.tcl
 SDC := constraints/mctf_func.sdc constraints/mctf_shift.sdc
 
-.PHONY: all synth floorplan gplace place cts route final views signoff early ci-flow \
+.PHONY: all synth floorplan gplace place cts groute route final views signoff early ci-flow \
   ci-checks model-test port-budgets rate test check-floorplan check-floorplan-selftest clean FORCE
 all: final views
 
@@ -78,8 +78,14 @@ $(B)/cts.inputs: $(CONFIG) flow/cts.tcl flow/clock_balance.tcl $(SDC) $(B)/place
 $(B)/cts.odb: $(B)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/cts.log
 
-# Routing
-$(B)/route.inputs: $(CONFIG) flow/route.tcl $(SDC) $(B)/cts.odb FORCE
+# Global routing and repair
+$(B)/groute.inputs: $(CONFIG) flow/groute.tcl $(SDC) $(B)/cts.odb FORCE
+	$(fingerprint)
+$(B)/groute.odb: $(B)/groute.inputs
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/groute.log
+
+# Detailed routing
+$(B)/route.inputs: $(CONFIG) flow/route.tcl $(B)/groute.odb FORCE
 	$(fingerprint)
 $(B)/route.odb: $(B)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log
@@ -115,6 +121,7 @@ floorplan: $(B)/floorplan.odb
 gplace: $(B)/gplace.odb
 place: $(B)/place.odb
 cts: $(B)/cts.odb
+groute: $(B)/groute.odb
 route: $(B)/route.odb
 final: $(B)/final.odb
 views: $(B)/views/.done

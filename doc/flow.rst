@@ -25,7 +25,8 @@ changes, not when a file is merely touched.
    ``gplace``                    timing-driven global placement, scan stitching, design repair
    ``place``                     setup repair and detailed placement
    ``cts``                       clock tree and repair at both corners
-   ``route``                     global routing with repair, detailed routing
+   ``groute``                    global routing, repair and incremental global routing
+   ``route``                     detailed routing, six passes
    ``final``                     fill, final database, parasitics, reports and ``final.gds``
    ``views``                     hand-off views in ``build/flow/views/``
    ``check-floorplan``           floorplan and scan check on the floorplan and placed databases
@@ -66,7 +67,8 @@ negative slack, the area and the five worst paths.
                ``scan_stitch.tcl``
    place       ``place.tcl``                    ``gplace.odb``     ``place.odb``
    cts         ``cts.tcl``                      ``place.odb``      ``cts.odb``
-   route       ``route.tcl``                    ``cts.odb``        ``route.odb``
+   groute      ``groute.tcl``                   ``cts.odb``        ``groute.odb``
+   route       ``route.tcl``                    ``groute.odb``     ``route.odb``
    final       ``final.tcl``, ``gds.py``        ``route.odb``      ``final.odb``, ``final.def``,
                                                                    ``final.v``, ``final.spef``,
                                                                    ``final.gds``
@@ -367,8 +369,13 @@ with its parasitics, one corner a session (``scripts/measure_clock.tcl``).
 Routing and hand-off
 --------------------
 
-Signals are routed on M2 to M7, and clock nets on M4 to M7. ``route.tcl`` repairs
-design rules and timing again on the global routes before the detailed route.
+Signals are routed on M2 to M7, and clock nets on M4 to M7. ``groute.tcl`` repairs
+design rules and timing again on the global routes. ``route.tcl`` routes in detail in a
+session of its own, without Liberty or timing data, because the router alone needs
+about 43 GB on this design. The router stops after six passes. Each of its first three
+passes rips up every net and takes close to an hour on eight threads, so a full run of
+64 passes would not leave time for the sign-off run. The markers that remain are
+written to ``build/flow/route_drc.rpt``.
 ``final.tcl`` fills the rows with fillers of every flavour, so that each gap matches
 its neighbours' implant, and writes the final database, DEF and netlist before
 extraction, which would drop the router's patches. It then extracts parasitics with the

@@ -1,40 +1,22 @@
-# mctf routing
+# mctf detailed routing
 source flow/load.tcl
-open_stage cts
-set ::clock_tree_built 1
-read_constraints
 
-# Route globally on M2 to M7, clocks from M4
-# The global router takes most of M2 and M3 as free, but with a flat 25% reduction the
-# detailed router left 51,882 markers after its first pass, 87% of them on M2 and M3,
-# while M5 to M7 carried a sixth of the wire. These reductions move half the M2 demand
-# and a third of the M3 demand up, with no overflow and 4% more wire.
-set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-foreach {layer adjustment} {M2 0.7 M3 0.6 M4 0.45 M5 0.15 M6 0.15 M7 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_thread_count $thread_count
-pin_access
-set_thread_count $timing_thread_count
-global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
-
-# Repair on global-route parasitics, then route the changes again
-use_flavours $repair_flavours
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-use_flavours $buffering_flavours
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_$primary_flavour]
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage groute
+# Read the database alone
+# The router needs about 43 GB here, so the session loads no Liberty and no timing data.
+read_db $build_dir/groute.odb
 
 # Route in detail
+# The router stops after its sixth pass. Each of the first three rips up every net and
+# takes close to an hour on eight threads, so that a full run of 64 passes does not fit
+# beside the sign-off run. Markers left are reported in route_drc.rpt.
+set route_passes 6
+set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_thread_count $thread_count
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_passes \
+  -drc_report_iter_step 1 -verbose 1
+
+# Check antennas
+# The kit's technology LEF defines no antenna rules, so this reports no net.
 check_antennas
 
 save_stage route
