@@ -21,6 +21,10 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    407dbeb  8          ``make route``, detailed route  route      --        --        --     51,882  --          markers after the first pass; stopped
    407dbeb  8          ``make route``, new reductions  groute     -2.7      -0.003    +2.8   --      26,712      ``routing-layers.rst``; 60%
    407dbeb  8          ``make route``, new reductions  route      --        --        --     41,577  --          markers after the first pass
+   407dbeb  8          ``make groute`` (e9028c8)       groute     -2.7      -0.003    +2.8   --      26,712      split stage; same as before
+   407dbeb  8          ``make route`` (e9028c8)        route      --        --        --     5       --          six passes, 3 h 23 min; ``detailed-route.rst``
+   407dbeb  8          ``make final`` (e9028c8)        final      -31.6     -0.642    -36.4  5       26,712      flow extraction, both corners
+   407dbeb  8          full ``signoff run``            sign-off   -31.6     -0.642    -32.5  5       --          SIGNOFF FAIL; ``signoff-full.rst``
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -41,3 +45,5 @@ Records:
 * ``reset-gate-enables.rst``: the reset taken out of the unit gate enables.
 * ``routing-layers.rst``: the crowding of M2 and M3 in detailed routing and the
   global-route reductions that followed.
+* ``detailed-route.rst``: the six detailed-route passes and the power grid's via stacks.
+* ``signoff-full.rst``: the first complete sign-off run.

@@ -9,67 +9,77 @@ rebuilds the tile for output. History bands come from and go back to the frame D
 two 256-bit links. The block is a flat ASAP7 macro with seven SRAMs, one clock at
 1.125 GHz (889 ps) and full scan.
 
-![Placement density after the clock tree](doc/layout.png)
+![Clock nets of the routed die](doc/layout.png)
 
-The picture shows the die after the clock tree (``make cts`` on the frozen RTL): the
-seven macros on the north edge with their pins facing the logic, and the placement
-density from low (blue) to high (red). It was written by ``scripts/layout_picture.tcl``.
+The picture shows the routed die (``make final`` on the frozen RTL): the seven macros
+on the north edge with their pins facing the logic, and the clock nets from the clock
+pin on the south edge out to the leaf buffers. It was written by
+``scripts/layout_picture.tcl``.
 
 The block is **not signed off**. The RTL is frozen at commit 407dbeb (see below). The
-layout figures come from a clean build of that RTL with the flow of commit 1d7b217
-(clock tree) and 5e4bc09 (global routing); other rows name their commit.
+layout figures come from a clean build of that RTL with the flow of commit e9028c8,
+and the sign-off figures from ``signoff run signoff/mctf.toml -j 8 --record`` on that
+build (``runs/signoff.csv``); other rows name their commit. That run (47 minutes)
+ended ``SIGNOFF FAIL``: 23 checks passed, ``routing``, ``lvs``, ``slack`` and
+``electrical`` failed and ``rtl`` was open. The four failures are now listed in
+``signoff/pending``, with excerpts in ``runs/signoff-full.rst``.
 
 | target | required | measured | run |
 |---|---|---|---|
 | rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8 (commit 407dbeb); 475 at 16 and 459 at 24 (commit 2941049) | bench workload run; `scripts/rate_check.sh` |
-| bench against the model | every run passes | 8 of 8 runs (commit 407dbeb) | `signoff run --only lock,design,bench` |
-| coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches (commit 407dbeb) | `signoff run --only coverage,mutants` |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (commit 407dbeb); survivors 18 and 110 (`runs/mutants-survivors.rst`) | same |
-| cells | about 50,000 | 109,594 mapped cells, 23,226 flip-flops at SAD_ELEMS = 8; the size check passes | `make synth`; `signoff run --only size` |
+| bench against the model | every run passes | 8 of 8 runs | sign-off `bench` |
+| coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110 (`runs/mutants-survivors.rst`) | sign-off `mutants` |
+| cells | about 50,000 | 109,594 mapped cells, 23,226 flip-flops at SAD_ELEMS = 8; the size check passes | `make synth`; sign-off `size` |
 | setup slack at placement, SS, `func` | no worse than -45 ps | +0.5 ps, TNS 0 | `make place` |
-| setup after the clock tree, SS, propagated clocks | met | +1.7 ps, TNS 0; after global routing and repair -2.7 ps with the per-layer reductions (+0.2 ps with the flat one) | `make cts`, `make route` (`cts.rpt`, `groute.rpt`) |
-| hold after the clock tree, FF | met | +5.0 ps; +2.8 ps after global routing (+4.8 ps with the flat reduction) | same |
-| outline and utilization | near 2:1, 54% at floorplan | die 302.83 x 154.44 um (46,769 um2), core 298.51 x 150.12 um; 54.0% at floorplan, 59.2% after the tree | `make floorplan`; `scripts/measure_layout.py` on `cts.odb` |
-| insertion delay, skew over all sinks | at most 350 ps and 80 ps at every corner | SS 572 to 618 ps, skew 46.6 ps; FF 333 to 363 ps, skew 29.9 ps (placement parasitics): **insertion missed** | `scripts/measure_clock.tcl` on `cts.odb` |
-| SLVT share | at most 35% of cells | 0.12% (152 of 123,860) | `scripts/measure_layout.py` on `cts.odb` |
+| setup, every mode and corner, extracted parasitics | met | **-31.6 ps** at SS in `func`, 72 of 47,626 endpoints, TNS -642 ps; `shift`, TT and FF met | sign-off `slack` |
+| hold, every mode and corner | met | **-32.5 ps** at SS (15 endpoints), -20.7 ps at TT (43), -17.3 ps at FF (124), the same in both modes; the worst paths run from the `scan_in` ports to scan inputs | sign-off `slack` |
+| slew | at most 320 ps | **130 pins over at SS**, worst 369 ps; 42 at TT, 117 at FF | sign-off `electrical` |
+| detailed routing | no marker | **5 router markers** on M3 between four signal nets and VSS via-stack pads; LVS finds the one short (VSS to `net1635`); the DRC deck passes | `make route` (`runs/detailed-route.rst`); sign-off `lvs`, `drc` |
+| outline and utilization | near 2:1, 54% at floorplan | die 302.83 x 154.44 um (46,769 um2), core 298.51 x 150.12 um; 54.0% at floorplan, 59.4% routed | `make floorplan`; `scripts/measure_layout.py` on `final.odb` |
+| insertion delay, skew over all sinks | at most 350 ps and 80 ps at every corner | SS 523.6 to 603.7 ps, skew 80.1 ps; FF 315.1 to 358.5 ps, skew 43.4 ps: **insertion missed at both corners, skew by 0.1 ps at SS** | `make measure` on `final.odb` and `final.spef` |
+| SLVT share | at most 35% of cells | 0.20% (244 of 124,532) | `make measure` |
 | flip-flops behind clock gates | at least 92% | 99.38% (23,081 of 23,226) | same |
-| idle and half-load power | at most 15% and 60% of full load | idle 12.2% (3.40 mW), half load 56.6% (15.82 mW) of full load 27.96 mW, standard cells at SS with placement parasitics | `make power-shares` on the clock-tree netlist |
-| scan flush | every chain shifts | 16 chains, 23,226 flip-flops, walking and random patterns, 0 mismatches | `make scan-flush` on the clock-tree netlist |
+| idle and half-load power | at most 15% and 60% of full load | idle 12.2% (3.57 mW), half load 56.7% (16.56 mW) of full load 29.22 mW, standard cells at SS on the final netlist with its extracted parasitics | `make power-shares` |
+| scan flush | every chain shifts | 16 chains, 23,226 flip-flops, walking and random patterns, 0 mismatches on the final netlist | `make scan-flush` |
 | history-link budgets | 445 ps | 445 ps in the SDC, held by `scripts/check_port_budgets.tcl` | `make port-budgets` |
-| constraints and taps, both modes | clean | placement (taps), exceptions, constrained and sdc pass (CI rehearsal of commit 498f552) | `signoff run --early` on the quick placement |
-| netlist checks on the clock-tree database | pass | size, structure, equiv, crossings and gatesim (16 of 16: every run on the synthesized and the clock-tree netlist) pass; **rtl fails** (listed) | `signoff run -D stage=cts --only size,structure,crossings,equiv,rtl,gatesim` |
-| clock 889 ps with OCV and extracted parasitics, IR drop, DRC, LVS, power | met at sign-off | not run: detailed routing has not finished | |
+| IR drop, power grid, macros, placement | within limits | pass | sign-off `ir`, `grid`, `macros`, `placement` |
+| netlist checks | pass | size, structure, equiv, crossings and gatesim (16 of 16) pass; **rtl is open** (1 output and 5,920 registers not proved) | sign-off |
+| constraints | pass | sdc, constrained, exceptions, clocks, corners and parasitics pass | sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and design review (`doc/`);
 the bit-exact model and its 34 tests; the full RTL at size, now frozen; the
 self-checking bench with eight runs against the model, the rate figure, coverage and
-mutants; the constraints for both modes; the flow through placement, scan stitching and
-the clock tree with timing met at both corners, and global routing with no overflow
-(setup -2.7 ps, TNS -2.9 ps, on global-route parasitics); the clock structure of
-the plan (unit gates at the clock input, macro gates at their macros, a trunk for the
-free loads, branches balanced on timed arrivals, skew within 80 ps); the project's own
-measurement scripts (utilization, SLVT share, gated share, insertion and skew, scan flush,
-power shares), each with a self-test that shows it failing on a bad input.
+mutants; the constraints for both modes; the flow from synthesis to the GDS and the
+hand-off views (`make views`: GDS, LEF, Liberty for SS and FF each from a session of
+its own, netlist, SPEF and SDC); the clock structure of the plan (unit gates at the
+clock input, macro gates at their macros, a trunk for the free loads, branches balanced
+on timed arrivals); a complete sign-off run in both modes at every corner; the project's
+own measurement scripts (utilization, SLVT share, gated share, insertion and skew, scan
+flush, power shares), each with a self-test that shows it failing on a bad input, run on
+the final database and netlist.
 
 Open, each in `signoff/pending` with its figure:
 
-* Detailed routing has not finished. With a flat 25% global-route reduction the
-  router's first pass took 43 minutes on eight threads and 43 GB, and left 51,882
-  markers, 87% of them on M2 and M3. Larger reductions on M2 to M4 (`flow/route.tcl`)
-  moved a third of the wire from M2 and M3 to M5 to M7, and the first pass then left
-  41,577 markers in 53 minutes, most of them still end-of-line and pin-access markers on
-  M2 (`runs/routing-layers.rst`). That run was in its second pass at the last commit.
-  The cell density is the next thing to address. The final database, the GDS, the
-  complete sign-off run in both modes, the hand-off views (`make views`, not yet run on
-  this design) and the own measurements with extracted parasitics wait for a routed
-  design.
-* Insertion delay is 618 ps at SS against 350 ps. The latest branch before balancing
-  crosses the die twice (`runs/clock-tree.rst`).
-* The `rtl` check does not match about 400 registers of the RTL with the netlist and
-  leaves 5,923 registers and one output unproved; equivalence with the synthesized
-  netlist passes.
+* Five router markers remain after six passes, all on M3 between a signal wire and a
+  VSS via-stack pad (`runs/detailed-route.rst`); LVS sees one of them as a short. The
+  four nets are to be rerouted on the routed database by a scripted stage.
+* The power grid joins the M2 rails to the M9 straps through 46,958 via stacks, whose
+  pads on M3 to M8 were behind 2,020 of the 5,263 markers after the router's third
+  pass, and very probably behind most of its 3 h 23 min and 43.7 GB. A grid with fewer
+  stacks for the same drop is the next floorplan change.
+* Timing after routing: setup -31.6 ps at SS (72 endpoints), hold -32.5 ps at SS and
+  -17.3 ps at FF on paths from the `scan_in` ports, and 130 pins over the slew limit at
+  SS. Global routing had left setup -2.7 ps and hold +2.8 ps. These need an ECO round
+  of repair on the extracted parasitics.
+* Insertion delay is 604 ps at SS and 359 ps at FF against 350 ps, and skew at SS is
+  80.1 ps against 80 ps. The latest branch before balancing crosses the die twice
+  (`runs/clock-tree.rst`).
+* The `rtl` check does not match 405 registers of the RTL with the final netlist and
+  leaves 5,920 registers and one output (`m_hist_tuser[3]`) unproved; equivalence with
+  the synthesized netlist and the gate-level runs pass.
 * The cell count is about twice the plan's estimate at every allowed SAD_ELEMS, so
   SAD_ELEMS is 8, the nearest. Most of the excess is row and line buffers held in
   flip-flops in the blend, motion and analysis units.
@@ -82,7 +92,8 @@ Open, each in `signoff/pending` with its figure:
 
 The RTL is frozen at commit 407dbeb, the commit that took the raw reset out of the
 unit clock-gate enables. From here on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message. The outline is a die of 302.83 x 154.44 um (46,769 um2) with a core of 298.51 x 150.12 um, from `make floorplan` on the frozen RTL; `die_area_um2` from the sign-off report is not available until the routed design is signed off.
+review or a failing test, named in its commit message. The outline is a die of 302.83 x 154.44 um with a core of 298.51 x 150.12 um;
+the sign-off report gives `die_area_um2` = 46,769.4 and `core_area_um2` = 44,812.6.
 
 ## Running it
 
