@@ -19,7 +19,7 @@ B := $(BUILD_DIR)
 CONFIG := flow/config.tcl flow/load.tcl
 SDC := constraints/mctf_func.sdc constraints/mctf_shift.sdc
 
-.PHONY: all synth floorplan gplace place cts groute route final views signoff early ci-flow \
+.PHONY: all synth floorplan gplace place cts groute route eco eco_route final views signoff early ci-flow \
   ci-checks model-test port-budgets rate test check-floorplan check-floorplan-selftest clean FORCE
 all: final views
 
@@ -90,6 +90,17 @@ $(B)/route.inputs: $(CONFIG) flow/route.tcl $(B)/groute.odb FORCE
 $(B)/route.odb: $(B)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log
 
+# Engineering change on the routed design: repair on extracted parasitics, then route the
+# touched nets again. Not part of the chain to final: its detailed route fails on this design.
+$(B)/eco.inputs: $(CONFIG) flow/eco.tcl $(SDC) $(B)/route.odb FORCE
+	$(fingerprint)
+$(B)/eco.odb: $(B)/eco.inputs
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/eco.log
+$(B)/eco_route.inputs: $(CONFIG) flow/eco_route.tcl $(B)/eco.odb FORCE
+	$(fingerprint)
+$(B)/eco_route.odb: $(B)/eco_route.inputs
+	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(B)/eco_route.log
+
 # Fill, final database, parasitics, reports and layout
 $(B)/final.inputs: $(CONFIG) flow/final.tcl flow/gds.py $(SDC) $(B)/route.odb FORCE
 	$(fingerprint)
@@ -123,6 +134,8 @@ place: $(B)/place.odb
 cts: $(B)/cts.odb
 groute: $(B)/groute.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
+eco_route: $(B)/eco_route.odb
 final: $(B)/final.odb
 views: $(B)/views/.done
 

@@ -25,6 +25,9 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    407dbeb  8          ``make route`` (e9028c8)        route      --        --        --     5       --          six passes, 3 h 23 min; ``detailed-route.rst``
    407dbeb  8          ``make final`` (e9028c8)        final      -31.6     -0.642    -36.4  5       26,712      flow extraction, both corners
    407dbeb  8          full ``signoff run``            sign-off   -31.6     -0.642    -32.5  5       --          SIGNOFF FAIL; ``signoff-full.rst``
+   407dbeb  8          ``make eco``, extracted         eco        -31.6     -0.642    -36.4  --      26,712      ``route.odb`` extracted in the stage; same as ``final``
+   407dbeb  8          ``make eco``, after repair      eco        +5.1      0         +6.0   --      26,815      889 hold buffers; mixed parasitics; ``eco.rst``
+   407dbeb  8          ``make eco_route``              eco_route  --        --        --     --      --          router stopped after its first pass; ``eco.rst``
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -47,3 +50,4 @@ Records:
   global-route reductions that followed.
 * ``detailed-route.rst``: the six detailed-route passes and the power grid's via stacks.
 * ``signoff-full.rst``: the first complete sign-off run.
+* ``eco.rst``: the repair on the extracted wires and the failed detailed route of it.

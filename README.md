@@ -22,7 +22,9 @@ and the sign-off figures from ``signoff run signoff/mctf.toml -j 8 --record`` on
 build (``runs/signoff.csv``); other rows name their commit. That run (47 minutes)
 ended ``SIGNOFF FAIL``: 23 checks passed, ``routing``, ``lvs``, ``slack`` and
 ``electrical`` failed and ``rtl`` was open. The four failures are now listed in
-``signoff/pending``, with excerpts in ``runs/signoff-full.rst``.
+``signoff/pending``, with excerpts in ``runs/signoff-full.rst``. A repair of that
+layout on its extracted wires is recorded in ``runs/eco.rst``; its detailed route
+failed, so no later layout was signed.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -64,16 +66,20 @@ the final database and netlist.
 Open, each in `signoff/pending` with its figure:
 
 * Five router markers remain after six passes, all on M3 between a signal wire and a
-  VSS via-stack pad (`runs/detailed-route.rst`); LVS sees one of them as a short. The
-  four nets are to be rerouted on the routed database by a scripted stage.
+  VSS via-stack pad (`runs/detailed-route.rst`); LVS sees one of them as a short.
 * The power grid joins the M2 rails to the M9 straps through 46,958 via stacks, whose
   pads on M3 to M8 were behind 2,020 of the 5,263 markers after the router's third
   pass, and very probably behind most of its 3 h 23 min and 43.7 GB. A grid with fewer
   stacks for the same drop is the next floorplan change.
 * Timing after routing: setup -31.6 ps at SS (72 endpoints), hold -32.5 ps at SS and
   -17.3 ps at FF on paths from the `scan_in` ports, and 130 pins over the slew limit at
-  SS. Global routing had left setup -2.7 ps and hold +2.8 ps. These need an ECO round
-  of repair on the extracted parasitics.
+  SS. Global routing had left setup -2.7 ps and hold +2.8 ps. A repair on the extracted
+  wires (`make eco`) met setup (+5.1 ps), hold (+6.0 ps, 889 hold buffers) and slew,
+  but the detailed route of the change (`make eco_route`) stopped after its first pass:
+  the router does not accept the routed wires that it reads back, and crashed at 48.6
+  GB (`runs/eco.rst`). Every change after detailed routing therefore costs a full
+  detailed route, and the next run of the flow has to meet timing at global routing
+  with margins for the extraction (-29 ps setup, -39 ps hold at SS here).
 * Insertion delay is 604 ps at SS and 359 ps at FF against 350 ps, and skew at SS is
   80.1 ps against 80 ps. The latest branch before balancing crosses the die twice
   (`runs/clock-tree.rst`).
