@@ -24,10 +24,20 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Elaborate and flatten
-synth -top $design -flatten -run :fine
+# State machines keep their RTL encoding, and memory read ports take no flip-flops, so that
+# every register of the RTL keeps its name for the comparison with the RTL.
+synth -top $design -flatten -nofsm -nordff -run :fine
+
+# Map to gates
+# Registers start at zero while they are mapped, so that a register without reset that is
+# only ever loaded with a one stays a flip-flop, as the comparison with the RTL expects.
+# The start values are dropped before the wire names are settled, and the last cleanup
+# leaves the flip-flops alone.
+setundef -zero -init t:\$*dff*
 synth -top $design -flatten -noabc -run fine:check
 chformal -remove
-opt -purge
+setattr -unset init
+opt -purge -noff
 
 # Keep register names
 splitnets

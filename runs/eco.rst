@@ -58,7 +58,10 @@ a segmentation fault::
 
 The wires that the router read back from ``route.odb`` therefore do not connect their
 pins in its own view, although sign-off's routing check found only the five markers
-on the same database. The cause was not found. Until it is, every change after
+on the same database. A third trial wrote the change out as DEF with the guides of
+the 1,986 nets in a guide file, and routed it in a fresh session from those two files.
+It counted 1,311,983 markers at 30% of the first pass, as before, and was stopped.
+The cause was not found. Until it is, every change after
 detailed routing costs a full detailed route (3 h 23 min here), so ``eco`` and
 ``eco_route`` stand beside the flow and ``final`` still reads ``route.odb``.
 
