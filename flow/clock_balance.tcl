@@ -1,13 +1,13 @@
 # mctf clock branch balancing
-# Sourced by cts.tcl once the tree is built. The tree builder balances each gated net on
-# its own, so branches through one, two or no gates, and the macros behind their gates,
-# arrive up to 500 ps apart. Each branch that ends early gets a chain of delay buffers at
-# its input, placed as high in the tree as its latest sink allows.
+# Sourced by cts.tcl once the tree is built. Each root gate gets as many levels as its
+# spread needs, so the trees of small units, of the wide enable gates and of the free
+# clock end early. Each branch that ends early gets a chain of delay buffers at its
+# input, placed as high in the tree as its latest sink allows.
 
-set balance_cell BUFx4_ASAP7_75t_$primary_flavour
+set balance_master [clock_master BUFx4]
 set balance_threshold 8.0
 set balance_passes 5
-set balance_master [$db findMaster $balance_cell]
+set balance_driver [clock_master $clock_branch_buffer]
 set balance_count 0
 
 # Sink pins: flip-flop and macro clock pins
@@ -60,12 +60,15 @@ proc clock_walk {node net} {
 }
 
 # Make a chain of delay buffers next to an instance, from one net to a new one
-proc clock_chain {upstream count near} {
+# A chain that takes over a whole net ends in a branch buffer, since a delay buffer would
+# be too weak for the wires of a branch.
+proc clock_chain {upstream count near {last ""}} {
   lassign [$near getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
     set name clkdelay_$::balance_count
     incr ::balance_count
-    set buffer [odb::dbInst_create $::block $::balance_master $name]
+    set master [expr {$i == $count - 1 && $last ne "" ? $last : $::balance_master}]
+    set buffer [odb::dbInst_create $::block $master $name]
     set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $upstream
@@ -92,7 +95,7 @@ proc clock_delay_branch {node count} {
   }
   set net [$driver getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set tail [clock_chain $net $count [$driver getInst]]
+  set tail [clock_chain $net $count [$driver getInst] $::balance_driver]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $tail
@@ -102,7 +105,7 @@ proc clock_delay_branch {node count} {
 # Delay only the sinks that hang on a node's net beside later branches
 proc clock_delay_sinks {node count} {
   set pins $::clock_sink_pins($node)
-  set tail [clock_chain $::clock_output($node) $count [[lindex $pins 0] getInst]]
+  set tail [clock_chain $::clock_output($node) $count [[lindex $pins 0] getInst] $::balance_driver]
   foreach iterm $pins {
     $iterm disconnect
     $iterm connect $tail
@@ -159,7 +162,7 @@ set arrivals [clock_arrivals]
 set target [lindex $arrivals end]
 puts [format "balance: %d sinks, arrival %.1f to %.1f ps" [llength $arrivals] [lindex $arrivals 0] $target]
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-  set step [expr {$pass == 1 ? 40.0 : 22.0}]
+  set step [expr {$pass == 1 ? 40.0 : 28.0}]
   set inserted [clock_balance_node root 0.0 $target $step]
   estimate_parasitics -placement
   set arrivals [clock_arrivals]

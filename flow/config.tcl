@@ -108,11 +108,24 @@ set setup_margin 0
 set hold_margin 5
 
 # Clock tree
-set clock_buffers [list BUFx4_ASAP7_75t_$primary_flavour BUFx8_ASAP7_75t_$primary_flavour BUFx12_ASAP7_75t_$primary_flavour]
-set clock_root_buffer BUFx12_ASAP7_75t_$primary_flavour
+# Cells are named without their flavour. A leaf is a gate copy or buffer that drives
+# flip-flops, and a branch buffer drives leaves or other branch buffers.
+set clock_flavour SL
 set clock_wire_layer M5
-set clock_gate_size x4
-set macro_gate_size x5
+set clock_root_buffer BUFx24
+set clock_branch_buffer BUFx24
+set clock_leaf_buffer BUFx16f
+set clock_root_gate ICGx8DC
+set clock_leaf_gate ICGx8DC
+set clock_small_gate ICGx4
+set clock_small_leaf 16
+set clock_leaf_size 48
+set clock_leaf_span 40.0
+set clock_leaf_fanout 8
+set clock_branch_fanout 6
+set clock_branch_span 60.0
+set clock_root_fanout 3
+set clock_root_buffer_fanout 6
 
 # Scan
 set scan_chains 16
