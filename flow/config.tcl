@@ -125,7 +125,12 @@ set clock_leaf_fanout 8
 set clock_branch_fanout 6
 set clock_branch_span 60.0
 set clock_root_fanout 3
-set clock_root_buffer_fanout 6
+set clock_root_buffer_fanout 3
+
+# A root gate is clocked about 220 ps before the flip-flops, so an enable gate on the free
+# clock moves to the root only with this much setup slack at its enable (ideal clocks).
+# With less it is copied to the leaves like the gates behind the unit gates.
+set clock_root_slack 300.0
 
 # Scan
 set scan_chains 16

@@ -225,10 +225,9 @@ proc clock_root {gate} {
 
 # Sort the loads of a gated net into leaf drivers
 # Flip-flops on the net get leaf buffers, enable gates get copies, macro gates stay at
-# their macros. On the free clock an enable gate with more than one leaf of flip-flops
-# keeps its flip-flops whole under leaf buffers, so that they stop at idle. It stays a
-# leaf of the free tree if it drives those buffers directly, and is returned to be driven
-# from the hub otherwise.
+# their macros. A wide gate on the free clock keeps its flip-flops whole under leaf
+# buffers, so that its tree stops at idle. It stays a leaf of the free tree if it drives
+# those buffers directly, and is returned to be driven from the root otherwise.
 proc clock_leaves {net name free} {
   set flops {}
   set leaves {}
@@ -239,7 +238,7 @@ proc clock_leaves {net name free} {
       lappend flops [clock_point $iterm]
     } elseif {$inst in $::macro_gates} {
       lappend leaves [clock_point $iterm]
-    } elseif {$free && [llength [clock_loads [[$inst findITerm GCLK] getNet]]] > $::clock_leaf_size} {
+    } elseif {$free && $inst in $::wide_gates} {
       if {[clock_root $inst]} {
         lappend roots $inst
       } else {
@@ -264,17 +263,31 @@ foreach inst [$block getInsts] {
 }
 
 # Find the clock root
-# The clock pin is at the centre of the south edge. The root gates stand in the rows next
-# to it, each driving its own long wire to its tree, so that only a few short nets at the
-# pin and the narrow free tree switch while the gates are off.
+# The clock pin is at the centre of the south edge. Buffers in the rows next to it drive
+# the root gates, each of which stands halfway between the pin and the top buffers of its
+# own tree. A root buffer and its gate then share the long wire between them.
 set clock_pin [$block findBTerm clk]
 set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMin] + 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-# Move the free-running loads off the clock input
+# Find the wide enable gates on the free clock that may move to the root
+# Their enable slacks are read with ideal clocks, before the clock net is split.
+estimate_parasitics -placement
 set clock_net [$clock_pin getNet]
+set wide_gates {}
+foreach iterm [clock_loads $clock_net] {
+  set inst [$iterm getInst]
+  if {[clock_gate $inst] && $inst ni $unit_gates && $inst ni $macro_gates
+      && [llength [clock_loads [[$inst findITerm GCLK] getNet]]] > $clock_leaf_size
+      && [get_property [get_pins [$inst getName]/ENA] slack_max] > $clock_root_slack} {
+    lappend wide_gates $inst
+  }
+}
+puts "cts: [llength $wide_gates] wide enable gates on the free clock may move to the root"
+
+# Move the free-running loads off the clock input
 set free_net [odb::dbNet_create $block clk_free]
 $free_net setSigType CLOCK
 foreach iterm [clock_loads $clock_net] {
@@ -289,22 +302,25 @@ lassign [clock_leaves $free_net free 1] leaves roots
 lassign [clock_tree $leaves free] free_tops levels
 puts "cts: free tree over [llength $leaves] leaves and $levels levels, [llength $roots] enable gates at the root"
 
-# Build a tree under each unit gate, and move it and the wide enable gates to the root
+# Build a tree under each unit gate, and move it and the wide enable gates halfway to the root
 foreach gate $unit_gates {
   clock_root $gate
 }
-set gates [concat $unit_gates $roots]
-foreach gate $gates {
+set gates {}
+foreach gate [concat $unit_gates $roots] {
+  lassign [clock_point [$gate findITerm GCLK]] x y
+  set x [expr {($x + $root_x) / 2}]
+  set y [expr {($y + $root_y) / 2}]
   set master [$gate getMaster]
-  $gate setLocation [expr {$root_x - [$master getWidth] / 2}] [expr {$root_y - [$master getHeight] / 2}]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  lappend gates [list $x $y [$gate findITerm CLK]]
 }
 
-# Drive the gates and the free tree from buffers at the clock pin
+# Drive the gates and the free tree from buffers at the clock pin, gates in one direction together
 set master [clock_master $clock_root_buffer]
 set index 0
-for {set first 0} {$first < [llength $gates]} {incr first $clock_root_buffer_fanout} {
-  set pins [lmap gate [lrange $gates $first [expr {$first + $clock_root_buffer_fanout - 1}]] {$gate findITerm CLK}]
-  set buffer [clock_cell $master clkbuf_root_$index Y $root_x $root_y $pins]
+foreach group [clock_split $gates [expr {([llength $gates] + $clock_root_buffer_fanout - 1) / $clock_root_buffer_fanout}]] {
+  set buffer [clock_cell $master clkbuf_root_$index Y $root_x $root_y [lmap point $group {lindex $point 2}]]
   [$buffer findITerm A] connect $clock_net
   incr index
 }
