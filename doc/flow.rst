@@ -131,12 +131,15 @@ feed-through or a constant gets a buffer.
 Threshold voltage
 -----------------
 
-The flip-flops, clock gates, clock buffers and all buffering use LVT, the usual choice
-at this clock. Every register-to-register path pays the flip-flops' clock-to-output and
-setup time, so RVT flip-flops would take that delay from all of them at once. The clock
-tree switches in every cycle, idle or not, so it should not be SLVT, which leaks most
-(about 50 nW for a NAND2 at SS and 100 C). One flavour for the whole tree also keeps
-its branches alike across corners.
+The flip-flops and all buffering use LVT, the usual choice at this clock. Every
+register-to-register path pays the flip-flops' clock-to-output and setup time, so RVT
+flip-flops would take that delay from all of them at once. The clock tree's buffers,
+gates and delay buffers are SLVT. With the same tree in LVT the latest sink was 372 ps
+at SS before balancing, against 325 ps in SLVT and the 350 ps allowed. SLVT leaks most
+(about 50 nW for a NAND2 and 430 nW for a ``BUFx24`` at SS and 100 C): by the Liberty
+tables the tree's 1,914 cells leak about 0.57 mW, against 0.15 mW for the 6,214 LVT
+cells of the tree that the flow's tree builder made. One flavour for the whole tree
+keeps its branches alike across corners.
 
 Logic is mapped to LVT. Setup repair after placement, after the tree and after global
 routing may swap cells on failing paths to SLVT, and only there. The specification
@@ -326,45 +329,87 @@ ideal clocks and legalizes again.
 Clock tree
 ----------
 
-One tree runs from ``clk`` at the centre of the south edge. The RTL's own clock gates
-(one for each unit and stage, and one inside each macro wrapper) hang on the free
-clock, and the 416 gates that synthesis infers hang below them or, in the input stage,
-on the free clock too. A flip-flop is therefore behind no gate, one gate or two.
+One tree runs from ``clk`` at the centre of the south edge to the 23,226 flip-flops
+and the clock pins of the seven macros. ``cts.tcl`` builds it from the placement with
+plain database edits and does not use OpenROAD's tree builder. Gating stays as the
+netlist has it: the RTL's own gates (one for each unit and stage, and one inside each
+macro wrapper) and the 416 gates that synthesis infers for register enables, so that a
+flip-flop is behind no gate, one gate or two.
 
-Before the tree is built, every clock gate is resized to ``ICGx4`` in LVT, and each
-macro's gate to ``ICGx5``. The RTL and synthesis use ``ICGx1``, which is too weak for
-a wire of a few tens of microns or for a macro's clock pin of 25 fF.
+The tree is built bottom up, in three parts.
 
-``cts.tcl`` then places the five unit gates in the row next to the clock pin, so that
-at idle only a short trunk switches, and puts one buffer (``clkbuf_trunk``) between the
-clock input and every other load on it: the free-running flip-flops, the 67
-input-stage gates and the seven macro gates. The tree builder gives every gated net and
-the trunk a tree of its own. Without the trunk buffer it had made the unit gates leaves
-of one tree over the whole die, five buffers deep, although they stand at the pin.
+Leaves
+   Every register-enable gate behind a unit gate is copied once for each group of up to
+   48 of its flip-flops. A group spans at most 40 um (half perimeter of its box). The
+   copies share the gate's ``ENA`` and ``SE`` nets, stand at the centre of their group
+   and drive it directly, so a gated flip-flop is one gate away from a buffer.
+   Flip-flops that hang straight on a gated net or on the free clock get a leaf buffer
+   (``BUFx16f``) for each such group. The macro gates stay next to their macros' clock
+   pins, where ``gplace.tcl`` put them, and are leaves too.
 
-Each macro sits alone behind the gate in its wrapper, which ``gplace.tcl`` has put next
-to the macro's clock pin. That gate is a sink of the register tree like any other gate,
-so the macro pins stay connected and are balanced with the registers.
+Branches
+   Over the leaves of each gate at the root, levels of ``BUFx24`` are built. The loads
+   are split across the longer side of their box into groups of eight leaves at the
+   first level and of six buffers above it, and a group is halved while it spans more
+   than 60 um (twice that at each level up). Each buffer stands at the centre of its
+   loads. The levels stop when three or fewer buffers remain. Where the rest would still
+   fit in one group, the gate drives two halves instead, because a gate that drives
+   many long wires slows all of them.
 
-The tree uses LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx12`` at the
-root), and its wires are estimated on M5, whose resistance is 19 ohm/um against the
-51 ohm/um of the platform's clock estimate. The builder's own latency balancing is off:
-on this design it balanced the gated branches by estimate and left them 138 ps apart,
-with the macros last. ``clock_balance.tcl`` balances the tree instead. It walks the
-built tree from the clock input, times every flip-flop and macro clock pin, and puts a
-chain of ``BUFx4`` delay buffers at the highest point of each branch that ends early,
-against the latest sink. Behind a gate the chain follows the gate, so it stops at idle
-with the gate. It runs in up to five passes, each timed afresh; the record of the
-trials is ``runs/clock-tree.rst``.
+Roots
+   Each gate at the root (a unit gate, or a wide enable gate as below) stands halfway
+   between the clock pin and the centre of its top buffers, and ``BUFx24`` buffers at
+   the pin drive the gates, three each, grouped by direction. The root
+   buffer and the gate then share the long wire to the tree, and while the gates are
+   off only the root buffers, the wires to the gates and the free tree switch. One more
+   buffer at the pin drives the top of the free tree.
+
+An enable gate on the free clock with more than 48 flip-flops is treated like a unit
+gate (a root with its own tree), so that its flip-flops stop at idle. A gate at the
+root is clocked about 220 ps before the flip-flops, though, so this is done only where
+the gate's enable has at least 300 ps of setup slack with ideal clocks. Thirteen of the
+fifteen such gates qualify. Eight of them get branch levels and stand at the root, and
+five drive their leaf buffers directly and stay leaves of the free tree. The other two,
+of 120 flip-flops each, whose enables failed by 151 and 190 ps at the root, are copied
+to the leaves like the gates behind the unit gates.
+
+Every gate at the root, every copy of more than 16 flip-flops and every macro gate is
+``ICGx8DC``, whose drive is about twice that of ``ICGx4`` for 2.7 times the clock
+input. Smaller copies are ``ICGx4``. The tree's buffers and gates are SLVT
+(``clock_flavour``), which takes about 15% off every stage. Wires are estimated on M5,
+whose resistance is 19 ohm/um against the 51 ohm/um of the platform's clock estimate.
+
+``clock_balance.tcl`` then balances the tree. It walks the tree from the clock input,
+times every flip-flop and macro clock pin, and puts a chain of ``BUFx4`` delay buffers
+at the highest point of each branch that ends early, against the latest sink. Behind a
+gate the chain follows the gate, so it stops with it at idle, and a chain that takes
+over a whole net ends in a ``BUFx24``. The first pass counts 40 ps a buffer and later
+passes 28 ps. The tree before repair is saved as ``tree.odb``.
 
 Once the tree is balanced, the SDC is read again with ``clock_tree_built`` set, the
-enable wires of the unit gates are buffered, and timing is repaired at the slow and fast
-corners, setup first and then hold with a 5 ps margin. Hold repair may use the kit's
-hold buffers (``HB*``). The tree before repair is saved as ``tree.odb``.
+enable wires of the gates (now longer, to the root and to the copies) are buffered,
+and timing is repaired at the slow and fast corners, setup first and then hold with a
+5 ps margin. Hold repair may use the kit's hold buffers (``HB*``).
 
 The specification allows 350 ps of insertion delay and 80 ps of skew over all sinks,
 macros included, at every corner. ``make measure`` measures both on the final database
-with its parasitics, one corner a session (``scripts/measure_clock.tcl``).
+with its parasitics, one corner a session (``scripts/measure_clock.tcl``). The record
+of the trials is ``runs/clock-tree.rst``. On ``cts.odb``, with parasitics estimated
+from placement, it reads:
+
+.. table:: Clock tree after ``make cts``
+
+   ======================================  ==============================================
+   item                                    value
+   ======================================  ==============================================
+   insertion delay, SS                     293.7 to 322.9 ps, mean 306.2 ps
+   skew, SS                                29.2 ps
+   insertion delay, FF                     196.7 to 231.3 ps, mean 215.7 ps
+   skew, FF                                34.5 ps
+   tree buffers                            222 ``BUFx24``, 264 ``BUFx16f``
+   delay buffers                           281 ``BUFx4``, 410 ``BUFx24``
+   clock gates                             465 ``ICGx8DC``, 272 ``ICGx4`` (309 copies)
+   ======================================  ==============================================
 
 Routing and hand-off
 --------------------

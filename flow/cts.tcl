@@ -121,9 +121,9 @@ proc clock_cell {master name output x y pins} {
 }
 
 # Build levels of branch buffers over the leaf drivers, and return the few at the top
-# The first level drives leaves, whose gate copies load it most, so it takes more. The
-# root drives at most a few long wires, so where the rest would fit in one group it
-# drives two halves instead.
+# The first level drives leaves, which lie close together, so it takes more loads than
+# the levels above, whose wires are longer. The root drives at most a few long wires,
+# so where the rest would fit in one group it drives two halves instead.
 proc clock_tree {leaves name} {
   set master [clock_master $::clock_branch_buffer]
   set fanout $::clock_leaf_fanout
@@ -345,7 +345,7 @@ report_clock_latency
 report_clock_skew
 write_db $build_dir/tree.odb
 
-# Buffer the gate enable wires, which now run to the hub and to the copies
+# Buffer the gate enable wires, which now run to the root gates and to the copies
 use_flavours $buffering_flavours
 estimate_parasitics -placement
 repair_design
