@@ -261,10 +261,10 @@ Signals use M1 to M7 and power uses M8 and M9. The standard cells' rails on M1 a
    ======  ===========  ==========  ==========  ===================================
    M1, M2  horizontal   0.018 um    0.27 um     rails, following the rows
    M8      horizontal   0.096 um    21.6 um     mesh between the M9 straps
-   M9      vertical     0.4 um      2.7 um      straps and block pins
+   M9      vertical     0.4 um      5.4 um      straps and block pins
    ======  ===========  ==========  ==========  ===================================
 
-Each M9 pitch holds one VDD and one VSS strap, 1.35 um apart, and every M9 strap is a
+Each M9 pitch holds one VDD and one VSS strap, 2.7 um apart, and every M9 strap is a
 block pin, so the chip's grid can feed the block anywhere along it. Where an M9 strap
 crosses a rail of its own net, a via stack joins them. The stacks are held to three
 cuts across, so their landing pads on M3 to M7 leave most of the tracks under a strap
@@ -288,8 +288,13 @@ OpenROAD estimates from its default activity, the worst static drop on VDD was:
    0.4 um          2.7 um      4               2.1%
    ==============  ==========  ==============  =========
 
-The last but one row is the grid used. Sign-off judges the drop with its own
-resistances and the workload's activity, so these figures only rank the choices.
+Sign-off judges the drop with its own resistances and the workload's activity, so
+these figures only rank the choices. The first layouts used a pitch of 2.7 um with
+three cuts, and sign-off's ``ir`` check read a drop of 0.18% on VDD and 0.17% on VSS
+against the limit of 3%. That grid held 46,958 via stacks, whose landing pads were the
+detailed router's main obstacle on M3 (``runs/detailed-route.rst``). The pitch is
+therefore 5.4 um, which halves the stacks. Since the drop along a rail grows with the
+square of the distance between its stacks, the drop is expected near 0.7%.
 
 The M8 straps run parallel to the rails, and a strap over a rail would cut that rail off
 from every M9 strap above it. They are therefore narrow and centred midway between
@@ -396,8 +401,9 @@ and timing is repaired at the slow and fast corners, setup first and then hold w
 The specification allows 350 ps of insertion delay and 80 ps of skew over all sinks,
 macros included, at every corner. ``make measure`` measures both on the final database
 with its parasitics, one corner a session (``scripts/measure_clock.tcl``). The record
-of the trials is ``runs/clock-tree.rst``. On ``cts.odb``, with parasitics estimated
-from placement, it reads:
+of the trials is ``runs/clock-tree.rst``. On the placement of the frozen RTL's first
+layout (``place.odb`` of commit f7a4d3e), with parasitics estimated from placement,
+the stage gave:
 
 .. table:: Clock tree after ``make cts``
 

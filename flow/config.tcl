@@ -82,7 +82,7 @@ set rail_width 0.018
 set strap_layer_horizontal M8
 set strap_layer_vertical M9
 set strap_width 0.4
-set strap_pitch 2.7
+set strap_pitch 5.4
 set stack_cuts 3
 set cut_pitch 0.114
 set mesh_width 0.096

@@ -82,3 +82,74 @@ register-enable gate that hangs on a leaf of the trunk's tree while its own sink
 spread over the die, so the clock crosses the die twice. Moving such wide gates to the
 clock input, beside the unit gates, and spacing the tree's buffers further on M5 are the
 next steps toward 350 ps; neither has been tried.
+
+A tree built by script
+----------------------
+
+The stock tree builder was then replaced by ``cts.tcl``'s own construction (described
+in ``doc/flow.rst``). Reading the first tree gave three causes for its depth. About
+100 ps of balance delay stood ahead of the unit gates, because the latest branch
+before balancing was the free-clock gate of the 726 configuration copies, on a leaf of
+the trunk's five-level tree with a three-level tree of its own. Each unit tree had six
+levels, since the builder made clusters of ten (286 for the blend unit) and a binary
+tree over them. Every enable gate had a second tree of two or three levels below it.
+
+The new tree copies each enable gate at the leaves, one copy for each group of up to
+48 of its flip-flops, builds levels of ``BUFx24`` over the leaves with a fanout of
+eight and then six, and stands each gate at the root halfway between the clock pin and
+its tree. The trials ran from ``place.odb`` of commit f7a4d3e (RTL 407dbeb), at SS
+with parasitics estimated from placement:
+
+.. table:: Trials of the scripted tree (arrivals from the balance log, SS)
+
+   =====  ==================================================  ===============  ==============
+   run    change                                              before balance   after balance
+   =====  ==================================================  ===============  ==============
+   1      scripted tree, gates at a central hub, LVT          180 to 422 ps    397 to 451 ps
+   3      small wide free-clock gates as free-tree leaves     236 to 403 ps    368 to 405 ps
+   4      SLVT, branch fanout 6, two-way split at the top     206 to 351 ps    319 to 349 ps
+   5      root gates at the clock pin                         172 to 333 ps    298 to 330 ps
+   6      root gates halfway to their trees                   184 to 327 ps    295 to 323 ps
+   7, 8   wide free-clock gates at the root only with slack   182 to 325 ps    293 to 322 ps
+   --     the same tree in LVT                                209 to 372 ps    340 to 373 ps
+   =====  ==================================================  ===============  ==============
+
+Run 2 (unit gates at the centre of their trees) was stopped for lack of memory. In run
+6, two gates at the root missed setup at their enables; from run 7 on, a wide
+free-clock gate goes to the root only with 300 ps of enable slack, and the two that
+failed by 151 and 190 ps are copied to the leaves instead.
+
+The whole stage with run 8's tree, run twice with identical results
+(``scripts/measure_clock.tcl`` on ``cts.odb``, placement parasitics):
+
+.. table:: Scripted tree after ``make cts``
+
+   ==============================  ======================  ======================
+   item                            stock tree builder      scripted tree
+   ==============================  ======================  ======================
+   insertion, SS                   571.5 to 618.2 ps       293.7 to 322.9 ps
+   skew, SS                        46.6 ps                 29.2 ps
+   insertion, FF                   332.7 to 362.5 ps       196.7 to 231.3 ps
+   skew, FF                        29.9 ps                 34.5 ps
+   worst setup, hold               +1.68 ps, +5.00 ps      +1.09 ps, +5.00 ps
+   area                            26,641 um2              25,823 um2
+   hold buffers                    4,509                   6,753
+   clock cells                     6,214 LVT               1,914 SLVT
+   stage time                      35 min                  8.5 min
+   ==============================  ======================  ======================
+
+Every sink lies within 17 ps of the mean arrival at SS and 19 ps at FF, so the
+north-edge history registers meet the 30 ps rule. Two variants were also run: LVT
+delay buffers (SS 293.4 to 327.3 ps, skew 33.9 ps, about 150 uW less leakage) and short
+chains ahead of nested gates (287.2 to 327.9 ps, skew 40.7 ps).
+
+The SLVT tree leaks about 0.57 mW by the Liberty tables at SS, against 0.15 mW for
+the LVT tree, and its free-running part carries 896 fF against 776 fF. From the power
+shares of the first layout, the idle share would rise from 12.2% to about 13.5%
+(limit 15%); this is an estimate, not a run.
+
+Not run on the scripted tree: routing, sign-off, the power shares, the floorplan and
+scan check (``SE`` of every gate copy) and the gated share on ``cts.odb``. The
+insertion after routing is not known. On the first layout, extraction made the
+arrivals 30 ps earlier on average than the placement estimate at this stage, and
+widened the skew from 46.6 to 80.1 ps.
