@@ -423,7 +423,11 @@ Routing and hand-off
 --------------------
 
 Signals are routed on M2 to M7, and clock nets on M4 to M7. ``groute.tcl`` repairs
-design rules and timing again on the global routes. ``route.tcl`` routes in detail in a
+design rules and timing again on the global routes, with margins of 15 ps on setup and
+hold and 15% on slew. A change after detailed routing costs a whole new detailed route
+(``runs/eco.rst``), so the margins cover the step from the global-route estimate to
+the extracted wires, which on the first layout moved the worst endpoints by 29 ps on
+setup and 39 ps on hold. ``route.tcl`` routes in detail in a
 session of its own, without Liberty or timing data, because the router alone needs
 about 43 GB on this design. The router stops after six passes. Each of its first three
 passes rips up every net and takes close to an hour on eight threads, so a full run of

@@ -19,13 +19,20 @@ set_thread_count $timing_thread_count
 global_route -verbose -congestion_report_file $build_dir/route_congestion.rpt
 
 # Repair on global-route parasitics, then route the changes again
+# A change after detailed routing costs a whole new detailed route here, so the margins
+# cover the step from these parasitics to the extracted wires. On the first layout that
+# step cost setup 29 ps and hold 39 ps at the worst endpoints, and 15% on the worst
+# slews (runs/eco.rst).
+set groute_setup_margin 15
+set groute_hold_margin 15
+set groute_slew_margin 15
 use_flavours $repair_flavours
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_design -slew_margin $groute_slew_margin
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -skip_last_gasp
 use_flavours $buffering_flavours
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_$primary_flavour]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $groute_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
