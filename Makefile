@@ -91,7 +91,7 @@ $(B)/route.odb: $(B)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log
 
 # Engineering change on the routed design: repair on extracted parasitics, then route the
-# touched nets again. Not part of the chain to final: its detailed route fails on this design.
+# design again. Run by hand; 'make final ROUTED_STAGE=eco_route' then takes its database.
 $(B)/eco.inputs: $(CONFIG) flow/eco.tcl $(SDC) $(B)/route.odb FORCE
 	$(fingerprint)
 $(B)/eco.odb: $(B)/eco.inputs
@@ -102,8 +102,10 @@ $(B)/eco_route.odb: $(B)/eco_route.inputs
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(B)/eco_route.log
 
 # Fill, final database, parasitics, reports and layout
-$(B)/final.inputs: $(CONFIG) flow/final.tcl flow/gds.py $(SDC) $(B)/route.odb FORCE
-	$(fingerprint)
+ROUTED_STAGE ?= route
+export ROUTED_STAGE
+$(B)/final.inputs: $(CONFIG) flow/final.tcl flow/gds.py $(SDC) $(B)/$(ROUTED_STAGE).odb FORCE
+	$(call fingerprint,ROUTED_STAGE=$(ROUTED_STAGE))
 $(B)/final.odb: $(B)/final.inputs
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/final.log
 	$(KLAYOUT) -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

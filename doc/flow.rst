@@ -28,7 +28,7 @@ changes, not when a file is merely touched.
    ``groute``                    global routing, repair and incremental global routing
    ``route``                     detailed routing, six passes
    ``eco``                       repair on extracted parasitics of the routed design, by hand
-   ``eco_route``                 detailed routing of the nets that ``eco`` changed, by hand
+   ``eco_route``                 detailed routing of the repaired design again, by hand
    ``final``                     fill, final database, parasitics, reports and ``final.gds``
    ``views``                     hand-off views in ``build/flow/views/``
    ``check-floorplan``           floorplan and scan check on the floorplan and placed databases
@@ -434,18 +434,18 @@ passes rips up every net and takes close to an hour on eight threads, so a full 
 64 passes would not leave time for the sign-off run. The markers that remain are
 written to ``build/flow/route_drc.rpt``.
 
-Two stages stand beside the flow for a change on the routed design. ``eco.tcl`` reads
-``route.odb``, extracts the routed wires as the final stage does, and repairs slew,
-setup and hold at both corners with margins of 10%, 5 ps and 6 ps. The resizer
-estimates each net that it changes from an incremental global route. Cells that the
-repair did not add, resize or move are locked while the new ones are legalized, so the
-rest of the layout stays as routed. The wires of every net whose pins changed or moved
-are then removed, together with those of the nets that the router left with markers,
-and the stage writes ``eco.odb``. ``eco_route.tcl`` keeps the guides of those nets
-only and routes them in detail. On this design the router does not accept the wires
-that it reads back from the database and stops after its first pass, so ``final``
-reads ``route.odb`` and the two stages are run by hand (``make eco``, ``make
-eco_route``). ``runs/eco.rst`` has the figures.
+Two stages stand beside the flow for a change on the routed design, run by hand
+(``make eco``, ``make eco_route``). ``eco.tcl`` reads ``route.odb``, extracts the
+routed wires as the final stage does, and repairs slew, setup and hold at both corners
+with margins of 10%, 5 ps and 6 ps. The resizer estimates each net that it changes from
+an incremental global route. Cells that the repair did not add, resize or move are
+locked while the new ones are legalized. ``eco_route.tcl`` then removes every signal
+wire and routes the whole design again from its guides, with six passes. Routing only
+the changed nets among the kept wires failed, because the router does not accept the
+wires that it reads back. Since the unchanged nets keep their guides, the second route
+takes much the same paths, and on the first layout the repair held on it except for
+two hold endpoints. ``make final ROUTED_STAGE=eco_route`` takes that database.
+``runs/eco.rst`` has the figures.
 
 ``final.tcl`` fills the rows with fillers of every flavour, so that each gap matches
 its neighbours' implant, and writes the final database, DEF and netlist before

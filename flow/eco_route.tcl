@@ -1,33 +1,29 @@
-# mctf detailed routing of the engineering change
+# mctf detailed routing after the engineering change
 source flow/load.tcl
 
 # Read the database alone, as the route stage does
 read_db $build_dir/eco.odb
 
-# Keep the guides of the nets to route only
-# The router gives every guide a track assignment, also on a net that keeps its wires,
-# and such a net's assigned tracks then overlap its own and its neighbours' wires. A
-# trial that kept every guide counted 1.3 million markers in its first pass.
+# Remove every signal wire and route the whole design again from its guides
+# Routing only the changed nets among the kept wires failed: the router counted over a
+# million markers in its first pass on wires that it read back, and stopped with a
+# segmentation fault (runs/eco.rst). The guides of the unchanged nets are those of the
+# global route, so the router takes much the same paths as before.
 set block [ord::get_db_block]
-set kept 0
-set to_route 0
+set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } elseif {[llength [$net getGuides]] > 0} {
-    incr to_route
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    utl::error FLW 21 "net [$net getName] has neither wires nor guides"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
   }
 }
-puts "eco_route: $to_route nets to route, $kept nets keep their wires"
+puts "eco_route: removed the wires of $removed nets"
 
-# Route the nets without wires; the router keeps the others and mends markers near them
-set eco_route_passes 10
+set eco_route_passes 6
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_thread_count $thread_count
 detailed_route -output_drc $build_dir/eco_route_drc.rpt -droute_end_iter $eco_route_passes \

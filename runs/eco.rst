@@ -4,9 +4,9 @@ Engineering change on the routed design
 The routed design of commit f7a4d3e misses setup by 31.6 ps and hold by 32.5 ps at SS,
 has 130 pins over the slew limit and five router markers (``signoff-full.rst``). Its
 global route had shown setup -2.7 ps and hold +2.8 ps, so the extracted wires are
-the cause. ``flow/eco.tcl`` repairs on those wires, and ``flow/eco_route.tcl`` was to
-route the changed nets again in detail. The repair works. The detailed route of the
-change does not, on this design, and this record says how it failed.
+the cause. ``flow/eco.tcl`` repairs on those wires. Routing only the changed nets
+again failed on this design, and routing the whole design again kept most of the
+repair, so that is what ``flow/eco_route.tcl`` now does.
 
 Repair
 ------
@@ -61,15 +61,42 @@ pins in its own view, although sign-off's routing check found only the five mark
 on the same database. A third trial wrote the change out as DEF with the guides of
 the 1,986 nets in a guide file, and routed it in a fresh session from those two files.
 It counted 1,311,983 markers at 30% of the first pass, as before, and was stopped.
-The cause was not found. Until it is, every change after
-detailed routing costs a full detailed route (3 h 23 min here), so ``eco`` and
-``eco_route`` stand beside the flow and ``final`` still reads ``route.odb``.
+The cause was not found.
+
+Routing the whole design again
+------------------------------
+
+The fourth trial removed every signal wire of ``eco.odb`` and routed the whole design
+from its guides (those of the global route for the unchanged nets, and of the
+incremental global route for the 1,986 changed ones), on eight threads, stopping after
+two passes to save time. The passes left 41,226 and 6,197 markers, against 41,373 and
+6,266 in the first layout's route, in 1 h 51 min at a peak of 43.7 GB. The result was
+extracted with the flow's rules and timed at both corners:
+
+.. table:: Timing on extracted wires (worst of SS and FF)
+
+   ===========================  ==============  ==============  =================================
+   layout                       setup           hold            slew
+   ===========================  ==============  ==============  =================================
+   first route (``route.odb``)  -31.6 ps, 74    -36.4 ps, 964   39 nets over the 10% margin
+   after repair, estimated      +5.1 ps         +6.0 ps         none over the margin
+   repair, routed again         +2.0 ps, 0      -13.5 ps, 2     no pin over 320 ps
+   ===========================  ==============  ==============  =================================
+
+Counts are endpoints below zero, except for the first route's figures, which count
+the endpoints and nets that the repair found below its margins. The two hold misses left are scan inputs of
+``hist0_c_rd[4]`` (-13.5 ps) and ``cur0_c_rd[51]`` (-2.8 ps). The new route follows the
+same guides and takes much the same paths, so the repair on the first route's wires
+mostly holds on the second. ``eco_route.tcl`` therefore routes the whole design again,
+with the six passes of the route stage, and ``make final ROUTED_STAGE=eco_route``
+takes its database.
 
 What follows from it
 --------------------
 
-Timing has to be met before detailed routing, with margins that cover the change
-from the global-route estimate to the extracted wires. Here that change was -29 ps
+A change after detailed routing costs a whole second detailed route, so timing should
+be met before the first, with margins that cover the change from the global-route
+estimate to the extracted wires. Here that change was -29 ps
 on setup, -39 ps on hold at SS and about +15% on the worst slews. Most of the hold
 change comes from the clock tree: its skew at SS grew from 46.6 ps on the placement
 estimate to 80.1 ps on the extracted wires (``make measure``), so registers whose
@@ -77,5 +104,5 @@ clock arrives late lost hold against the ports and their neighbours. A tree whos
 wire estimate matches the extraction better is part of the clock tree work that the
 insertion target needs anyway.
 
-Not run: the sign-off run and the project's own measurements on a repaired and
-rerouted design, since none was produced.
+Not run: the last four passes of the second route, and sign-off and the project's
+own measurements on a repaired and rerouted design.

@@ -27,7 +27,11 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    407dbeb  8          full ``signoff run``            sign-off   -31.6     -0.642    -32.5  5       --          SIGNOFF FAIL; ``signoff-full.rst``
    407dbeb  8          ``make eco``, extracted         eco        -31.6     -0.642    -36.4  --      26,712      ``route.odb`` extracted in the stage; same as ``final``
    407dbeb  8          ``make eco``, after repair      eco        +5.1      0         +6.0   --      26,815      889 hold buffers; mixed parasitics; ``eco.rst``
-   407dbeb  8          ``make eco_route``              eco_route  --        --        --     --      --          router stopped after its first pass; ``eco.rst``
+   407dbeb  8          ``make eco_route``              eco_route  --        --        --     --      --          changed nets only: router stopped after its first pass
+   407dbeb  8          whole design routed again       eco_route  +2.0      0         -13.5  6,197   --          two passes; extracted, both corners; ``eco.rst``
+   407dbeb  8          ``make synth`` (9ae9077)        synthesis  --        --        --     --      14,658      108,455 cells, 23,195 flops; ``rtl-pairing.rst``
+   407dbeb  8          ``make place`` (76bd939)        place      +4.3      0         -14.2  --      24,349      new synthesis, 5.4 um strap pitch; 55%
+   407dbeb  8          ``make cts`` (76bd939)          cts        +0.2      0         +5.0   --      25,650      scripted tree; SS 289.5 to 318.8 ps; 58%
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -50,4 +54,6 @@ Records:
   global-route reductions that followed.
 * ``detailed-route.rst``: the six detailed-route passes and the power grid's via stacks.
 * ``signoff-full.rst``: the first complete sign-off run.
-* ``eco.rst``: the repair on the extracted wires and the failed detailed route of it.
+* ``eco.rst``: the repair on the extracted wires, the failed route of the changed nets
+  and the second route of the whole design.
+* ``rtl-pairing.rst``: the synthesis changes that let the rtl check pair every register.

@@ -26,6 +26,13 @@ ended ``SIGNOFF FAIL``: 23 checks passed, ``routing``, ``lvs``, ``slack`` and
 layout on its extracted wires is recorded in ``runs/eco.rst``; its detailed route
 failed, so no later layout was signed.
 
+Since that run the flow has changed in four places, each tried at its own stage but
+not yet taken through routing and sign-off together: synthesis keeps every RTL
+register for the `rtl` check (`runs/rtl-pairing.rst`), the clock tree is built by
+script with gate copies at the leaves (`runs/clock-tree.rst`), the M9 straps stand
+5.4 um apart, which halves the grid's via stacks, and global routing repairs with
+margins for the extraction (`doc/flow.rst`). These rows name their own runs.
+
 | target | required | measured | run |
 |---|---|---|---|
 | rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8 (commit 407dbeb); 475 at 16 and 459 at 24 (commit 2941049) | bench workload run; `scripts/rate_check.sh` |
@@ -39,14 +46,14 @@ failed, so no later layout was signed.
 | slew | at most 320 ps | **130 pins over at SS**, worst 369 ps; 42 at TT, 117 at FF | sign-off `electrical` |
 | detailed routing | no marker | **5 router markers** on M3 between four signal nets and VSS via-stack pads; LVS finds the one short (VSS to `net1635`); the DRC deck passes | `make route` (`runs/detailed-route.rst`); sign-off `lvs`, `drc` |
 | outline and utilization | near 2:1, 54% at floorplan | die 302.83 x 154.44 um (46,769 um2), core 298.51 x 150.12 um; 54.0% at floorplan, 59.4% routed | `make floorplan`; `scripts/measure_layout.py` on `final.odb` |
-| insertion delay, skew over all sinks | at most 350 ps and 80 ps at every corner | SS 523.6 to 603.7 ps, skew 80.1 ps; FF 315.1 to 358.5 ps, skew 43.4 ps: **insertion missed at both corners, skew by 0.1 ps at SS** | `make measure` on `final.odb` and `final.spef` |
+| insertion delay, skew over all sinks | at most 350 ps and 80 ps at every corner | first layout: SS 523.6 to 603.7 ps, skew 80.1 ps; FF 315.1 to 358.5 ps, skew 43.4 ps: **insertion missed at both corners, skew by 0.1 ps at SS**. Scripted tree, clock-tree stage only, placement estimate: SS 289.5 to 318.8 ps, skew 29.2 ps; FF 196.1 to 230.2 ps, skew 34.1 ps | `make measure` on `final.odb` and `final.spef`; `scripts/measure_clock.tcl` on `cts.odb` of commit 76bd939 |
 | SLVT share | at most 35% of cells | 0.20% (244 of 124,532) | `make measure` |
 | flip-flops behind clock gates | at least 92% | 99.38% (23,081 of 23,226) | same |
 | idle and half-load power | at most 15% and 60% of full load | idle 12.2% (3.57 mW), half load 56.7% (16.56 mW) of full load 29.22 mW, standard cells at SS on the final netlist with its extracted parasitics | `make power-shares` |
 | scan flush | every chain shifts | 16 chains, 23,226 flip-flops, walking and random patterns, 0 mismatches on the final netlist | `make scan-flush` |
 | history-link budgets | 445 ps | 445 ps in the SDC, held by `scripts/check_port_budgets.tcl` | `make port-budgets` |
 | IR drop, power grid, macros, placement | within limits | pass | sign-off `ir`, `grid`, `macros`, `placement` |
-| netlist checks | pass | size, structure, equiv, crossings and gatesim (16 of 16) pass; **rtl is open** (1 output and 5,920 registers not proved) | sign-off |
+| netlist checks | pass | size, structure, equiv, crossings and gatesim (16 of 16) pass; **rtl is open** (1 output and 5,920 registers not proved). With the synthesis of commit 9ae9077, rtl passes on the floorplan database (300 of 300 outputs, 23,570 of 23,638 next states proved, 68 points on random cycles) | sign-off; `signoff run --only rtl` on `floorplan.odb` (`runs/rtl-pairing.rst`) |
 | constraints | pass | sdc, constrained, exceptions, clocks, corners and parasitics pass | sign-off |
 
 ## What is closed and what is open
@@ -56,9 +63,10 @@ the bit-exact model and its 34 tests; the full RTL at size, now frozen; the
 self-checking bench with eight runs against the model, the rate figure, coverage and
 mutants; the constraints for both modes; the flow from synthesis to the GDS and the
 hand-off views (`make views`: GDS, LEF, Liberty for SS and FF each from a session of
-its own, netlist, SPEF and SDC); the clock structure of the plan (unit gates at the
-clock input, macro gates at their macros, a trunk for the free loads, branches balanced
-on timed arrivals); a complete sign-off run in both modes at every corner; the project's
+its own, netlist, SPEF and SDC); the clock structure of the plan, now built by script (unit gates at the root
+of their trees, macro gates at their macros, enable gates copied to the leaves,
+branches balanced on timed arrivals); a change stage for the routed design (repair on
+the extracted wires, then a second detailed route); a complete sign-off run in both modes at every corner; the project's
 own measurement scripts (utilization, SLVT share, gated share, insertion and skew, scan
 flush, power shares), each with a self-test that shows it failing on a bad input, run on
 the final database and netlist.
@@ -66,26 +74,30 @@ the final database and netlist.
 Open, each in `signoff/pending` with its figure:
 
 * Five router markers remain after six passes, all on M3 between a signal wire and a
-  VSS via-stack pad (`runs/detailed-route.rst`); LVS sees one of them as a short.
-* The power grid joins the M2 rails to the M9 straps through 46,958 via stacks, whose
-  pads on M3 to M8 were behind 2,020 of the 5,263 markers after the router's third
-  pass, and very probably behind most of its 3 h 23 min and 43.7 GB. A grid with fewer
-  stacks for the same drop is the next floorplan change.
+  VSS via-stack pad (`runs/detailed-route.rst`); LVS sees one of them as a short. The
+  grid's 46,958 via stacks, whose pads were behind 2,020 of the 5,263 markers after the
+  router's third pass, are now halved by a 5.4 um strap pitch (commit 39dc8e7); the
+  floorplan check passes, and the grid has not been routed or judged for drop yet.
 * Timing after routing: setup -31.6 ps at SS (72 endpoints), hold -32.5 ps at SS and
   -17.3 ps at FF on paths from the `scan_in` ports, and 130 pins over the slew limit at
-  SS. Global routing had left setup -2.7 ps and hold +2.8 ps. A repair on the extracted
-  wires (`make eco`) met setup (+5.1 ps), hold (+6.0 ps, 889 hold buffers) and slew,
-  but the detailed route of the change (`make eco_route`) stopped after its first pass:
-  the router does not accept the routed wires that it reads back, and crashed at 48.6
-  GB (`runs/eco.rst`). Every change after detailed routing therefore costs a full
-  detailed route, and the next run of the flow has to meet timing at global routing
-  with margins for the extraction (-29 ps setup, -39 ps hold at SS here).
-* Insertion delay is 604 ps at SS and 359 ps at FF against 350 ps, and skew at SS is
-  80.1 ps against 80 ps. The latest branch before balancing crosses the die twice
-  (`runs/clock-tree.rst`).
-* The `rtl` check does not match 405 registers of the RTL with the final netlist and
-  leaves 5,920 registers and one output (`m_hist_tuser[3]`) unproved; equivalence with
-  the synthesized netlist and the gate-level runs pass.
+  SS. A repair on the extracted wires (`make eco`) met setup, hold and slew on its own
+  estimate. Routing only the changed nets again failed, since the router does not
+  accept the wires it reads back, but routing the whole repaired design again (two
+  passes of a trial, 6,197 markers left) kept setup at +2.0 ps and left two hold
+  misses (-13.5 and -2.8 ps) (`runs/eco.rst`). `make eco_route` now routes the whole
+  design again. Global routing now repairs with 15 ps margins on setup and hold and
+  15% on slew, so that the first detailed route should need no change.
+* Insertion delay on the first layout is 604 ps at SS and 359 ps at FF against
+  350 ps, and skew at SS is 80.1 ps against 80 ps. The clock tree is now built by
+  script (commit dfa774c): on the first layout's placement it gave SS 293.7 to
+  322.9 ps with 29.2 ps of skew at the clock-tree stage (`runs/clock-tree.rst`), and
+  the figures after routing are not known yet.
+* The `rtl` check does not match 405 registers of the RTL with the first layout's
+  netlist and leaves 5,920 registers and one output (`m_hist_tuser[3]`) unproved.
+  Synthesis now keeps the RTL's state encoding, its read-port registers and its
+  registers loaded only with a one (commit 9ae9077), and the check passes on the
+  floorplan database of that synthesis (`runs/rtl-pairing.rst`). The pending row stays
+  until a layout of the new flow is signed.
 * The cell count is about twice the plan's estimate at every allowed SAD_ELEMS, so
   SAD_ELEMS is 8, the nearest. Most of the excess is row and line buffers held in
   flip-flops in the blend, motion and analysis units.
