@@ -23,15 +23,16 @@ build (``runs/signoff.csv``); other rows name their commit. That run (47 minutes
 ended ``SIGNOFF FAIL``: 23 checks passed, ``routing``, ``lvs``, ``slack`` and
 ``electrical`` failed and ``rtl`` was open. The four failures are now listed in
 ``signoff/pending``, with excerpts in ``runs/signoff-full.rst``. A repair of that
-layout on its extracted wires is recorded in ``runs/eco.rst``; its detailed route
-failed, so no later layout was signed.
+layout on its extracted wires, and a trial route of the whole repaired design, are
+recorded in ``runs/eco.rst`` (setup met and two hold misses on extracted wires);
+sign-off was not run on that trial.
 
-Since that run the flow has changed in four places, each tried at its own stage but
-not yet taken through routing and sign-off together: synthesis keeps every RTL
+Since that run the flow has changed in four more places, each tried at its own stage
+but not yet taken through routing and sign-off together: synthesis keeps every RTL
 register for the `rtl` check (`runs/rtl-pairing.rst`), the clock tree is built by
 script with gate copies at the leaves (`runs/clock-tree.rst`), the M9 straps stand
 5.4 um apart, which halves the grid's via stacks, and global routing repairs with
-margins for the extraction (`doc/flow.rst`). These rows name their own runs.
+margins for the extraction (`doc/flow.rst`). Rows from those trials name their runs.
 
 | target | required | measured | run |
 |---|---|---|---|
