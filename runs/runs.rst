@@ -32,6 +32,7 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    407dbeb  8          ``make synth`` (9ae9077)        synthesis  --        --        --     --      14,658      108,455 cells, 23,195 flops; ``rtl-pairing.rst``
    407dbeb  8          ``make place`` (76bd939)        place      +4.3      0         -14.2  --      24,349      new synthesis, 5.4 um strap pitch; 55%
    407dbeb  8          ``make cts`` (76bd939)          cts        +0.2      0         +5.0   --      25,650      scripted tree; SS 289.5 to 318.8 ps; 58%
+   407dbeb  8          ``make groute`` (76bd939)       groute     --        --        --     --      --          no overflow; hold repair (15 ps margin, 8,235 ends) unfinished at 55 min
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
