@@ -63,6 +63,12 @@ define fingerprint
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
+# The flow's copies of the cell LEFs, with the clock gates' CLK pins on M2 only
+FLOW_LEFS := $(foreach vt,L R SL,$(B)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+$(B)/lef/%.lef: flow/clock_gate_lef.py
+	@mkdir -p $(@D)
+	python3 flow/clock_gate_lef.py $(FLOW_HOME)/platforms/asap7/lef/$(@F) $@
+
 # Synthesis
 $(B)/synth.inputs: flow/config.tcl flow/synth.tcl $(RTL_FILES) FORCE | $(B)/lib/.unpacked
 	$(fingerprint)
@@ -70,7 +76,7 @@ $(B)/synth.v: $(B)/synth.inputs
 	yosys -q -l $(B)/synth.log -c flow/synth.tcl
 
 # Floorplan, pins, power grid and scan swap
-$(B)/floorplan.inputs: $(CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC) $(B)/synth.v FORCE
+$(B)/floorplan.inputs: $(CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SDC) $(FLOW_LEFS) $(B)/synth.v FORCE
 	$(fingerprint)
 $(B)/floorplan.odb: $(B)/floorplan.inputs
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/floorplan.log
@@ -106,7 +112,8 @@ $(B)/route.odb: $(B)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log
 
 # Engineering change on the routed design: repair on extracted parasitics, then route the
-# design again. Run by hand; 'make final ROUTED_STAGE=eco_route' then takes its database.
+# design again. The final stage takes its database; 'make final ROUTED_STAGE=route' takes
+# the detailed route's instead.
 $(B)/route_drc.rpt: $(B)/route.odb ;
 $(B)/eco.inputs: $(CONFIG) flow/eco.tcl $(SDC) $(B)/route.odb $(B)/route_drc.rpt FORCE
 	$(fingerprint)
@@ -118,7 +125,7 @@ $(B)/eco_route.odb: $(B)/eco_route.inputs
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(B)/eco_route.log
 
 # Fill, final database, parasitics, reports and layout
-ROUTED_STAGE ?= route
+ROUTED_STAGE ?= eco_route
 export ROUTED_STAGE
 $(B)/final.inputs: $(CONFIG) flow/final.tcl flow/gds.py $(SDC) $(B)/$(ROUTED_STAGE).odb FORCE
 	$(call fingerprint,ROUTED_STAGE=$(ROUTED_STAGE))
@@ -228,22 +235,26 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from a clean build: the command, then the project's own measurements
-# Only SIGNOFF PASS counts as a pass. Each step's log is kept in build/signoff-steps.
+# Full sign-off from a clean build: the command, and beside it the project's own measurements
+# Only SIGNOFF PASS counts as a pass. Each step's log is kept in build/signoff-steps. The
+# command runs in the background while the steps run one after another.
 SIGNOFF_STEPS := measure scan-flush power-shares xcheck views-check
 signoff: final views
 	@mkdir -p build/signoff-steps
 	@failed=0; summary=""; \
-	$(SIGNOFF) --out build/signoff-full 2>&1 | tee build/signoff-steps/signoff.log || true; \
-	verdict=$$(grep -o '^SIGNOFF [A-Z]*.*' build/signoff-steps/signoff.log | tail -1 || true); \
-	case "$$verdict" in "SIGNOFF PASS"*) state=pass ;; *) state=fail; failed=$$((failed + 1)) ;; esac; \
-	summary="$$summary\nsignoff: $$state ($${verdict:-no verdict})"; \
+	$(SIGNOFF) --out build/signoff-full > build/signoff-steps/signoff.log 2>&1 & signoff_pid=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: running $$step"; \
 	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; then state=pass; \
 	  else state=fail; failed=$$((failed + 1)); fi; \
 	  summary="$$summary\n$$step: $$state (build/signoff-steps/$$step.log)"; \
 	done; \
+	echo "signoff: waiting for the sign-off run"; \
+	wait $$signoff_pid || true; \
+	tail -40 build/signoff-steps/signoff.log; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*.*' build/signoff-steps/signoff.log | tail -1 || true); \
+	case "$$verdict" in "SIGNOFF PASS"*) state=pass ;; *) state=fail; failed=$$((failed + 1)) ;; esac; \
+	summary="signoff: $$state ($${verdict:-no verdict}, build/signoff-steps/signoff.log)$$summary"; \
 	printf "$$summary\n"; \
 	echo "signoff: $$failed of $$(( $(words $(SIGNOFF_STEPS)) + 1 )) steps failed"; \
 	test $$failed -eq 0

@@ -23,8 +23,13 @@ set flavours {L R SL}
 set flavour_names {L LVT R RVT SL SLVT}
 set primary_flavour [lindex $flavours 0]
 
-proc cell_lef {flavour} {
+# The flow reads a copy of each cell LEF with the clock gates' CLK pins on M2 only, written
+# into the build folder by flow/clock_gate_lef.py (see there for the cause).
+proc kit_cell_lef {flavour} {
   return $::platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+proc cell_lef {flavour} {
+  return $::build_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 
 # Liberty copies are unpacked under the build folder, since ABC reads no gzip.
