@@ -27,8 +27,9 @@ changes, not when a file is merely touched.
    ``cts``                       clock tree and repair at both corners
    ``groute``                    global routing, repair and incremental global routing
    ``route``                     detailed routing, up to twelve passes
-   ``eco``                       repair on extracted parasitics of the routed design, and cells
-                                 moved off router markers
+   ``eco``                       RVT for cells with setup slack, split slow clock leaves, repair
+                                 on extracted parasitics of the routed design, and cells moved
+                                 off router markers
    ``eco_route``                 detailed routing of the whole repaired design again
    ``final``                     fill, final database, parasitics, reports and ``final.gds``
    ``views``                     hand-off views in ``build/flow/views/``
@@ -39,8 +40,9 @@ changes, not when a file is merely touched.
    ``test``                      the model's tests, ``signoff run --only
                                  lock,design,bench,coverage,mutants``, ``ci-flow``,
                                  ``xcheck-rtl`` and ``xcheck-selftest``
-   ``signoff``                   the whole flow, the views, a full ``signoff run`` and the
-                                 project's own steps, with a line for each
+   ``signoff``                   the whole flow with the ECO stages, the views, a full
+                                 ``signoff run`` and, beside it, the project's own steps, with
+                                 a line for each
    ``measure``                   utilization, SLVT share, gated share, insertion and skew at
                                  SS, TT and FF, on the final database and its parasitics
    ``scan-flush``                shifts patterns through every chain of the final netlist
@@ -79,8 +81,11 @@ negative slack, the area and the five worst paths.
    place       ``place.tcl``                    ``gplace.odb``     ``place.odb``
    cts         ``cts.tcl``                      ``place.odb``      ``cts.odb``
    groute      ``groute.tcl``                   ``cts.odb``        ``groute.odb``
-   route       ``route.tcl``                    ``groute.odb``     ``route.odb``
-   final       ``final.tcl``, ``gds.py``        ``route.odb``      ``final.odb``, ``final.def``,
+   route       ``route.tcl``                    ``groute.odb``     ``route.odb``, ``route_drc.rpt``
+   eco         ``eco.tcl``                      ``route.odb``,     ``eco.odb``
+                                                ``route_drc.rpt``
+   eco_route   ``eco_route.tcl``                ``eco.odb``        ``eco_route.odb``
+   final       ``final.tcl``, ``gds.py``        ``eco_route.odb``  ``final.odb``, ``final.def``,
                                                                    ``final.v``, ``final.spef``,
                                                                    ``final.gds``
    views       ``views.tcl``                    ``final.odb``,     ``views/mctf*``
@@ -88,7 +93,9 @@ negative slack, the area and the five worst paths.
                                                 ``final.gds``
    ==========  ===============================  =================  ==================================
 
-Settings are in ``flow/config.tcl``, grouped by stage. ``flow/load.tcl`` holds the few
+Before the floorplan, ``flow/clock_gate_lef.py`` writes the flow's copies of the three
+cell LEFs into ``build/flow/lef/`` (see Routing and hand-off). Settings are in
+``flow/config.tcl``, grouped by stage. ``flow/load.tcl`` holds the few
 procedures that every stage shares: reading the kit, opening a stage, reading and
 checking the constraints, choosing the threshold-voltage flavours, reporting and
 saving.
@@ -156,8 +163,19 @@ keeps its branches alike across corners.
 
 Logic is mapped to LVT. Setup repair after placement, after the tree and after global
 routing may swap cells on failing paths to SLVT, and only there. The specification
-allows at most 35% SLVT cells. Moving cells with slack to RVT, which saves leakage and
-needs no new route, is not part of the flow yet.
+allows at most 35% SLVT cells.
+
+On the routed design, the ECO stage moves LVT logic cells and flip-flops with setup
+slack to spare to RVT. At idle the standard cells' power at SS is mostly leakage: on
+the second layout's ECO database 2.67 of 4.72 mW, of which LVT logic leaked 1.13 mW and
+LVT flip-flops 0.61 mW, and the idle share read 17.0% against 15%. An RVT cell leaks
+about a seventh of its LVT twin at SS (``BUFx2``: 1.5 against 11.1 nW) and has the same
+footprint and pins, so the swap needs no new wire. Every LVT cell off the clock network
+whose pins all have 100 ps of setup slack moves to RVT; then, in up to eight rounds,
+the cells on every path with less than 30 ps move back. On the second layout's routed
+database 95,442 cells moved, 9,177 came back in seven rounds, and the worst setup slack
+went from +2.0 to +4.6 ps and hold from -5.7 to +2.2 ps before the repairs, since the
+slower cells add hold margin. The clock tree stays SLVT.
 
 Floorplan
 ---------
@@ -471,10 +489,29 @@ without Liberty or timing data, on eight threads. On the second layout the route
 42 minutes and 21.5 GB, and it stops after twelve passes. The markers that remain are
 written to ``build/flow/route_drc.rpt``.
 
-Two stages stand beside the flow for a change on the routed design (``make eco``,
+The router reads copies of the cell LEFs in which the ``CLK`` pin of each ``ICGx*DC``
+clock gate is its M2 bar alone, its M1 fingers being obstructions
+(``flow/clock_gate_lef.py``). In those cells an M2 bar joins the M1 fingers through V1
+cuts inside the cell. Given the fingers as pin shapes, the router reached the pin with
+a V1 cut of its own on a finger beside an end cut, 18 nm corner to corner from it,
+where the DRC deck's rule V1.S.2 asks 23 nm between V1 cuts with M2 end-caps; the
+technology LEF holds only an 18 nm V1 spacing. All five V1.S.2 markers that sign-off
+found on the second layout, in two draws of windows, were of this kind, at the
+``CLK`` pins of ``ICGx8DC`` copies on the wide-rule branch nets that feed them. The cells, their GDS and their
+Liberty are the kit's; only the router's view of one pin changes.
+
+Two stages follow for a change on the routed design (``make eco``,
 ``make eco_route``). ``eco.tcl`` reads ``route.odb``, extracts the routed wires as the
-final stage does, and repairs slew, setup and hold at both corners with margins of
-10%, 5 ps and 6 ps. The resizer estimates each net that it changes from an incremental
+final stage does, moves cells with slack to RVT (see Threshold voltage), splits the
+slowest clock leaves, and repairs slew, setup and hold at both corners with margins of
+10%, 5 ps and 6 ps. On the second layout, a clock gate copy driving 49 flip-flops of
+``u_coarse_expand`` gave 11 register clock pins a 62.6 ps edge at TT after the ECO
+route, against 60 ps; the same leaf read under 62 ps at SS on the detailed route's
+wires, so rerouting moved it by more than 7 ps. Every leaf whose worst register pin has
+an edge over 55 ps at SS on the extracted wires (about 50 ps at TT, where edges were
+0.90 of SS ones) gets a second copy of its driver, which takes the half of the
+registers on the far side of the leaf's longer extent; on that database 13 leaves of
+40 to 48 registers were split. The resizer estimates each net that it changes from an incremental
 global route. Every marker that the router left so far was a signal wire against a via
 stack's pad on M3, at a pin under the stack, so the stage also reads the router's
 marker report and moves the signal net's cells within 1 um of each marker by 0.54 um
@@ -483,7 +520,8 @@ new ones are legalized. ``eco_route.tcl`` then removes every signal wire and rou
 whole design again from its guides, with up to twelve passes. Routing only the changed
 nets among the kept wires failed, because the router does not accept the wires that it
 reads back. Since the unchanged nets keep their guides, the second route takes much
-the same paths. ``make final ROUTED_STAGE=eco_route`` takes that database. On the
+the same paths. ``make final`` takes that database (``ROUTED_STAGE=route`` takes the
+detailed route's instead). On the
 second layout the two stages took 1 hour and cleared the hold and slew misses and the
 last marker (``runs/layout2.rst``). ``runs/eco.rst`` has the first layout's trials.
 

@@ -45,6 +45,10 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    407dbeb  8          full ``signoff run`` (ECO)      sign-off   +19.1     0         +4.3   0       --          SIGNOFF FAIL: drc (3 V1.S.2), clocks (TT slew); stale rows
    407dbeb  8          ``--only drc --seed 2`` (ECO)   sign-off   --        --        --     --      --          2 more V1.S.2 markers
    407dbeb  8          full ``signoff run`` (ECO)      sign-off   +19.1     0         +4.3   0       --          SIGNOFF OPEN: 26 passed; open drc, clocks (pending b9e7851)
+   407dbeb  8          ECO trial (bfb232f), eco        eco        +6.7      0         +6.1   --      --          layout 2 route; 86,265 cells to RVT, 13 leaves split; ``eco-vt.rst``
+   407dbeb  8          ECO trial, eco_route            eco_route  --        --        --     0       --          seven passes, 48 min, 18.7 GB
+   407dbeb  8          ECO trial, final                final      +19.8     0         +1.9   0       --          flow extraction, both corners
+   407dbeb  8          ECO trial, ``signoff run``      sign-off   +21.0     0         +5.5   0       --          SIGNOFF FAIL: drc (3 V1.S.2, old pin view); clocks pass; idle 13.7%
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -72,3 +76,6 @@ Records:
 * ``rtl-pairing.rst``: the synthesis changes that let the rtl check pair every register.
 * ``layout2.rst``: the second layout, with the grid sized from the drop budget, the
   chains ordered by clock arrival and the hold margins, and its sign-off run.
+* ``eco-vt.rst``: the causes of the V1.S.2 markers, the TT clock-pin slew and the idle
+  power share, the changes of commit bfb232f, and their ECO part tried on the second
+  layout's routed database.
