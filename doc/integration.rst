@@ -64,13 +64,13 @@ latency inside their arcs.
    ======  ===================  ==========  ==========
    corner  insertion delay      mean        skew
    ======  ===================  ==========  ==========
-   SS      259.6 to 328.4 ps    288.2 ps    68.8 ps
-   TT      207.5 to 265.9 ps    229.4 ps    58.4 ps
-   FF      182.4 to 234.7 ps    200.4 ps    52.3 ps
+   SS      254.1 to 326.7 ps    286.8 ps    72.6 ps
+   TT      203.7 to 264.0 ps    228.2 ps    60.2 ps
+   FF      179.5 to 232.7 ps    199.2 ps    53.2 ps
    ======  ===================  ==========  ==========
 
-The figures are from ``make measure`` on the ECO layout of the flow of commit 0f34fef
-(``make final ROUTED_STAGE=eco_route``). The macros' clock pins are among the
+The figures are from ``make measure`` in the ``make signoff`` run of release 1.0 (a
+clean build of commit bfb232f, ``runs/release-1.0.rst``). The macros' clock pins are among the
 sinks, and their timing view is typical only, so paths through them are estimates.
 
 ``rst_n`` is synchronous to ``clk`` and comes from the chip's reset controller with an
@@ -134,16 +134,16 @@ join the M9 straps between the rails. Feed every M9 strap from the chip's grid.
    ===========================================  ==================  ========
    figure                                       value               limit
    ===========================================  ==================  ========
-   standard cells, full load                    27.76 mW            --
-   standard cells at idle, share of full load   4.72 mW, 17.0%      15%
-   standard cells at half load, share           16.50 mW, 59.4%     60%
+   standard cells, full load                    25.76 mW            --
+   standard cells at idle, share of full load   3.54 mW, 13.7%      15%
+   standard cells at half load, share           15.02 mW, 58.3%     60%
    macros, full load                            5.00 mW             --
-   static drop, VDD                             5.18 mV, 0.82%      3%
-   static drop, VSS                             7.79 mV, 1.24%      3%
+   static drop, VDD                             5.21 mV, 0.83%      3%
+   static drop, VSS                             7.40 mV, 1.17%      3%
    ===========================================  ==================  ========
 
 The power figures are from ``make power-shares`` and the drop from sign-off's ``ir``
-check, on the same layout. The idle share misses its limit (``runs/layout2.rst``). The
+check, in the same run of release 1.0. The
 SRAM macros have a typical view only, so their power is an estimate. Sign-off counts
 3 mW for each 256 x 128 macro and 2 mW for each 256 x 64 macro at one access per
 cycle. The drop is the block's own, with every M9 strap held at the supply, so the

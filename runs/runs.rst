@@ -49,6 +49,14 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    407dbeb  8          ECO trial, eco_route            eco_route  --        --        --     0       --          seven passes, 48 min, 18.7 GB
    407dbeb  8          ECO trial, final                final      +19.8     0         +1.9   0       --          flow extraction, both corners
    407dbeb  8          ECO trial, ``signoff run``      sign-off   +21.0     0         +5.5   0       --          SIGNOFF FAIL: drc (3 V1.S.2, old pin view); clocks pass; idle 13.7%
+   bfb232f  8          release, ``make signoff``       cts        +0.4      0         +10.0  --      --          clean clone, empty ``build/``; 3,332 hold buffers; ``release-1.0.rst``
+   bfb232f  8          release, ``make signoff``       groute     +8.4      0         +9.8   --      --          no overflow; 488 hold buffers
+   bfb232f  8          release, ``make signoff``       route      --        --        --     0       --          seven passes, 52 min
+   bfb232f  8          release, ``make signoff``       eco        +12.5     0         +6.4   --      --          86,546 cells RVT, 12 leaves split, 0 markers read
+   bfb232f  8          release, ``make signoff``       eco_route  --        --        --     1       --          twelve passes, 46 min; M3 VSS against net542
+   bfb232f  8          release, ``make signoff``       final      +16.9     0         +3.7   1       --          flow extraction, both corners
+   bfb232f  8          release, ``make signoff``       sign-off   +19.8     0         +3.7   1       --          SIGNOFF FAIL: routing (1 marker); record open; own steps pass; 3 h 45 min
+   bfb232f  8          release build, ``--record``     sign-off   +19.8     0         +3.7   1       --          same figures; ``runs/signoff.csv`` written
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -76,6 +84,7 @@ Records:
 * ``rtl-pairing.rst``: the synthesis changes that let the rtl check pair every register.
 * ``layout2.rst``: the second layout, with the grid sized from the drop budget, the
   chains ordered by clock arrival and the hold margins, and its sign-off run.
+* ``release-1.0.rst``: the ``make signoff`` run of release 1.0 from a clean clone.
 * ``eco-vt.rst``: the causes of the V1.S.2 markers, the TT clock-pin slew and the idle
   power share, the changes of commit bfb232f, and their ECO part tried on the second
   layout's routed database.
