@@ -19,7 +19,7 @@ B := $(BUILD_DIR)
 CONFIG := flow/config.tcl flow/load.tcl
 SDC := constraints/mctf_func.sdc constraints/mctf_shift.sdc
 
-.PHONY: all synth floorplan gplace place cts groute route eco eco_route final views picture signoff early ci-flow \
+.PHONY: all synth floorplan gplace place cts groute route eco eco_route eco_route2 final views picture signoff early ci-flow \
   ci-checks model-test rate formal formal-selftest test check-floorplan check-floorplan-selftest views-check \
   views-check-selftest clean FORCE
 all: final views
@@ -112,8 +112,8 @@ $(B)/route.odb: $(B)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/route.log
 
 # Engineering change on the routed design: repair on extracted parasitics, then route the
-# design again. The final stage takes its database; 'make final ROUTED_STAGE=route' takes
-# the detailed route's instead.
+# design again. The final stage takes the last round's database; 'make final
+# ROUTED_STAGE=route' takes the detailed route's instead.
 $(B)/route_drc.rpt: $(B)/route.odb ;
 $(B)/eco.inputs: $(CONFIG) flow/eco.tcl $(SDC) $(B)/route.odb $(B)/route_drc.rpt FORCE
 	$(fingerprint)
@@ -124,8 +124,27 @@ $(B)/eco_route.inputs: $(CONFIG) flow/eco_route.tcl $(B)/eco.odb FORCE
 $(B)/eco_route.odb: $(B)/eco_route.inputs
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(B)/eco_route.log
 
+# A second ECO round, only where the ECO route left markers: the same scripts read the
+# ECO route's database and its marker report. In the release 1.0 build the detailed
+# route ended clean, so the first round moved no cell, and the ECO route left one marker,
+# which a second round cleared (runs/release-1.0.rst). Without markers the ECO route's
+# database is taken as it is.
+$(B)/eco_route_drc.rpt: $(B)/eco_route.odb ;
+$(B)/eco_route2.inputs: $(CONFIG) flow/eco.tcl flow/eco_route.tcl $(SDC) $(B)/eco_route.odb $(B)/eco_route_drc.rpt FORCE
+	$(fingerprint)
+$(B)/eco_route2.odb: $(B)/eco_route2.inputs
+	@test -f $(B)/eco_route_drc.rpt || { echo "eco_route2: no marker report $(B)/eco_route_drc.rpt"; exit 1; }
+	if grep -q 'violation type' $(B)/eco_route_drc.rpt; then \
+	  echo "eco_route2: $$(grep -c 'violation type' $(B)/eco_route_drc.rpt) markers after the ECO route, a second round"; \
+	  ECO_FROM=eco_route ECO_TO=eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/eco2.log; \
+	  ECO_ROUTE_FROM=eco2 ECO_ROUTE_TO=eco_route2 $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(B)/eco_route2.log; \
+	else \
+	  echo "eco_route2: no marker after the ECO route, its database is taken"; \
+	  cp $(B)/eco_route.odb $@; \
+	fi
+
 # Fill, final database, parasitics, reports and layout
-ROUTED_STAGE ?= eco_route
+ROUTED_STAGE ?= eco_route2
 export ROUTED_STAGE
 $(B)/final.inputs: $(CONFIG) flow/final.tcl flow/gds.py $(SDC) $(B)/$(ROUTED_STAGE).odb FORCE
 	$(call fingerprint,ROUTED_STAGE=$(ROUTED_STAGE))
@@ -180,6 +199,7 @@ groute: $(B)/groute.odb
 route: $(B)/route.odb
 eco: $(B)/eco.odb
 eco_route: $(B)/eco_route.odb
+eco_route2: $(B)/eco_route2.odb
 final: $(B)/final.odb
 views: $(B)/views/.done
 

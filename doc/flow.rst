@@ -31,6 +31,8 @@ changes, not when a file is merely touched.
                                  on extracted parasitics of the routed design, and cells moved
                                  off router markers
    ``eco_route``                 detailed routing of the whole repaired design again
+   ``eco_route2``                a second ECO round and route where the ECO route left markers;
+                                 otherwise the ECO route's database
    ``final``                     fill, final database, parasitics, reports and ``final.gds``
    ``views``                     hand-off views in ``build/flow/views/``
    ``check-floorplan``           floorplan and scan check on the floorplan and placed databases
@@ -68,30 +70,33 @@ negative slack, the area and the five worst paths.
 
 .. table:: Stages and databases
 
-   ==========  ===============================  =================  ==================================
-   stage       scripts                          reads              writes
-   ==========  ===============================  =================  ==================================
-   synth       ``synth.tcl``                    RTL                ``synth.v``
-   floorplan   ``floorplan.tcl``,               ``synth.v``        ``floorplan.odb``
+   ==========  ===============================  ======================  ====================================
+   stage       scripts                          reads                   writes
+   ==========  ===============================  ======================  ====================================
+   synth       ``synth.tcl``                    RTL                     ``synth.v``
+   floorplan   ``floorplan.tcl``,               ``synth.v``             ``floorplan.odb``
                ``scan_swap.tcl``,
                ``macros.tcl``, ``pins.tcl``,
                ``pdn.tcl``
-   gplace      ``gplace.tcl``,                  ``floorplan.odb``  ``gplace.odb``, ``scan_chains.txt``
+   gplace      ``gplace.tcl``,                  ``floorplan.odb``       ``gplace.odb``, ``scan_chains.txt``
                ``scan_stitch.tcl``
-   place       ``place.tcl``                    ``gplace.odb``     ``place.odb``
-   cts         ``cts.tcl``                      ``place.odb``      ``cts.odb``
-   groute      ``groute.tcl``                   ``cts.odb``        ``groute.odb``
-   route       ``route.tcl``                    ``groute.odb``     ``route.odb``, ``route_drc.rpt``
-   eco         ``eco.tcl``                      ``route.odb``,     ``eco.odb``
+   place       ``place.tcl``                    ``gplace.odb``          ``place.odb``
+   cts         ``cts.tcl``                      ``place.odb``           ``cts.odb``
+   groute      ``groute.tcl``                   ``cts.odb``             ``groute.odb``
+   route       ``route.tcl``                    ``groute.odb``          ``route.odb``, ``route_drc.rpt``
+   eco         ``eco.tcl``                      ``route.odb``,          ``eco.odb``
                                                 ``route_drc.rpt``
-   eco_route   ``eco_route.tcl``                ``eco.odb``        ``eco_route.odb``
-   final       ``final.tcl``, ``gds.py``        ``eco_route.odb``  ``final.odb``, ``final.def``,
-                                                                   ``final.v``, ``final.spef``,
-                                                                   ``final.gds``
-   views       ``views.tcl``                    ``final.odb``,     ``views/mctf*``
+   eco_route   ``eco_route.tcl``                ``eco.odb``             ``eco_route.odb``,
+                                                                        ``eco_route_drc.rpt``
+   eco_route2  ``eco.tcl``, ``eco_route.tcl``   ``eco_route.odb``,      ``eco2.odb``, ``eco_route2.odb``
+                                                ``eco_route_drc.rpt``
+   final       ``final.tcl``, ``gds.py``        ``eco_route2.odb``      ``final.odb``, ``final.def``,
+                                                                        ``final.v``, ``final.spef``,
+                                                                        ``final.gds``
+   views       ``views.tcl``                    ``final.odb``,          ``views/mctf*``
                                                 ``final.spef``,
                                                 ``final.gds``
-   ==========  ===============================  =================  ==================================
+   ==========  ===============================  ======================  ====================================
 
 Before the floorplan, ``flow/clock_gate_lef.py`` writes the flow's copies of the three
 cell LEFs into ``build/flow/lef/`` (see Routing and hand-off). Settings are in
@@ -520,7 +525,13 @@ new ones are legalized. ``eco_route.tcl`` then removes every signal wire and rou
 whole design again from its guides, with up to twelve passes. Routing only the changed
 nets among the kept wires failed, because the router does not accept the wires that it
 reads back. Since the unchanged nets keep their guides, the second route takes much
-the same paths. ``make final`` takes that database (``ROUTED_STAGE=route`` takes the
+the same paths. Where the ECO route leaves markers, ``make eco_route2`` runs the same two
+scripts once more, on the ECO route's database and its marker report, and otherwise
+takes the ECO route's database as it is. In the release 1.0 build the detailed route
+ended clean, so the first round moved no cell, and the ECO route left one M3 marker at
+a pin under a via stack; a second round, run by hand on that build, moved the two
+registers beside it and routed clean in seven passes (``runs/release-1.0.rst``).
+``make final`` takes the last round's database (``ROUTED_STAGE=route`` takes the
 detailed route's instead). On the
 second layout the two stages took 1 hour and cleared the hold and slew misses and the
 last marker (``runs/layout2.rst``). ``runs/eco.rst`` has the first layout's trials.

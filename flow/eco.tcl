@@ -3,7 +3,12 @@
 # that the repair touched, so that the eco_route stage routes them again. Cells that the
 # repair did not touch stay where they are.
 source flow/load.tcl
-open_stage route
+
+# A round reads a routed stage and its router's marker report: the first round the
+# detailed route's, a second round the ECO route's (see the Makefile)
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+open_stage $eco_from
 set ::clock_tree_built 1
 read_constraints
 
@@ -20,11 +25,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
+write_spef $build_dir/${eco_to}_routed.spef
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build_dir/eco_routed.spef
+  read_spef -corner $corner $build_dir/${eco_to}_routed.spef
 }
-report_stage eco_routed
+report_stage ${eco_to}_routed
 set block [ord::get_db_block]
 
 # Threshold voltage by slack, for leakage
@@ -248,7 +253,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_
 use_flavours $buffering_flavours
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_$primary_flavour]
 repair_timing -hold -hold_margin $eco_hold_margin
-report_stage eco
+report_stage $eco_to
 
 # Move the cells beside each router marker against the grid
 # Every marker the router leaves here is an M3 spacing or short between a signal wire
@@ -257,7 +262,7 @@ report_stage eco
 set eco_marker_reach 1.0
 set eco_marker_shift 0.54
 set dbu [$block getDbUnitsPerMicron]
-set marker_report $build_dir/route_drc.rpt
+set marker_report $build_dir/${eco_from}_drc.rpt
 if {![file isfile $marker_report]} {
   utl::error FLW 4 "no marker report $marker_report"
 }
@@ -362,5 +367,5 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires removed"
 
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-save_stage eco
+global_route -end_incremental -congestion_report_file $build_dir/${eco_to}_congestion.rpt
+save_stage $eco_to

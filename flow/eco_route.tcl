@@ -1,8 +1,10 @@
 # mctf detailed routing after the engineering change
 source flow/load.tcl
 
-# Read the database alone, as the route stage does
-read_db $build_dir/eco.odb
+# Read the database alone, as the route stage does: the ECO round's, eco or eco2
+set eco_route_from [expr {[info exists ::env(ECO_ROUTE_FROM)] ? $::env(ECO_ROUTE_FROM) : "eco"}]
+set eco_route_to [expr {[info exists ::env(ECO_ROUTE_TO)] ? $::env(ECO_ROUTE_TO) : "eco_route"}]
+read_db $build_dir/$eco_route_from.odb
 
 # Remove every signal wire and route the whole design again from its guides
 # Routing only the changed nets among the kept wires failed: the router counted over a
@@ -26,8 +28,8 @@ puts "eco_route: removed the wires of $removed nets"
 set eco_route_passes 12
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 set_thread_count $thread_count
-detailed_route -output_drc $build_dir/eco_route_drc.rpt -droute_end_iter $eco_route_passes \
+detailed_route -output_drc $build_dir/${eco_route_to}_drc.rpt -droute_end_iter $eco_route_passes \
   -drc_report_iter_step 1 -verbose 1
 check_antennas
 
-save_stage eco_route
+save_stage $eco_route_to

@@ -1,6 +1,6 @@
 # mctf final database and reports
 source flow/load.tcl
-open_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "eco_route"}]
+open_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "eco_route2"}]
 set ::clock_tree_built 1
 read_constraints
 

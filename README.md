@@ -86,7 +86,10 @@ Open, each in `signoff/pending` with its figure:
   same place after the detailed route, and its ECO stage cleared it by moving the two
   registers beside it. In the release build the detailed route ended clean, so the ECO
   stage moved nothing, and the ECO route, which routes every net again, left the
-  marker. The flow has no second ECO round that reads the ECO route's own markers.
+  marker. The flow of release 1.0 had no second ECO round. A second round, run by
+  hand on the release build, cleared the marker (`runs/release-1.0.rst`), and the flow
+  now runs it where the ECO route leaves markers (`make eco_route2`); that flow has not
+  yet been run from a clean checkout.
 * Shift-mode Liberty views: they hold no arc for `scan_in` or `scan_out` (`doc/flow.rst`).
 * Two mutants survive (`runs/mutants-survivors.rst`). Two of the three proof steps for
   survivor 18 are proved (`make formal`); the blend step is undecided. Survivor 110
@@ -122,8 +125,10 @@ HOME).
 The full flow is `make final`: it runs every stage and the two ECO stages after the
 detailed route (`make eco eco_route`), which move cells with setup slack to RVT, split
 the slowest clock leaves, repair on the extracted wires, move the cells beside the
-detailed route's markers, and route the whole design again; `make final
-ROUTED_STAGE=route` takes the detailed route's database instead. `make views` writes
+detailed route's markers, and route the whole design again. Where that route leaves
+markers, a second round of the same two scripts reads its database and its marker
+report (`make eco_route2`). `make final ROUTED_STAGE=route` takes the detailed route's
+database instead. `make views` writes
 the hand-off views (GDS, LEF, Liberty for SS, TT and FF in both modes, netlists, SPEF
 and SDC), and `make picture` the two pictures. `make signoff` builds all of it, runs
 the sign-off command and beside it the project's own steps (`make measure`,
