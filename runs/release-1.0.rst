@@ -98,8 +98,9 @@ The figures
 
 Against the second layout's ECO database (``layout2.rst``), the three misses it had are
 met: the DRC deck finds no V1.S.2 in its windows, no register clock pin is over 60 ps
-at TT (the worst is 45.4 ps), and the idle share is 13.7%. A second draw of windows
-(``--seed 2``) is recorded in ``runs.rst``.
+at TT (the worst is 45.4 ps), and the idle share is 13.7%. A second draw of 100 windows,
+``signoff run signoff/mctf.toml -j 8 --only drc --seed 2`` on the same build, passed
+too (3 of 3 items, 683 s), where the second layout had two more V1.S.2 markers.
 
 The router marker
 -----------------
@@ -114,10 +115,15 @@ route, which routes every net again, left this one after its sixth pass and kept
 for six more. The flow runs the ECO stage once; it has no round that reads the ECO
 route's own markers.
 
-A trial outside the release ran the ECO stage of bfb232f once more on the release
-build's ECO route and its marker report. It moved the same two registers by 0.54 um
-and split one more clock leaf (13 cells changed, 29 nets touched); its result is in
-``runs.rst``.
+A trial outside the release ran the two ECO scripts of bfb232f once more, by hand, on
+the release build's ECO route and its marker report, in a scratch build folder. The
+ECO stage read setup +16.9 ps and hold +3.8 ps on the extracted wires, moved 3,642 more
+cells to RVT (6,382, then 2,740 back in two rounds), split one more clock leaf, moved
+the same two registers by 0.54 um, and changed 13 cells and 29 nets in all (+16.9 /
++6.9 ps after its repairs). The ECO route then routed the whole design again in seven
+passes, 27,911, 2,850, 1,924, 62, 10, 10 and 0 markers, in 72 minutes at 18.5 GB on a
+machine shared with other runs. The flow after the release (commit 90a51fd) runs such
+a second round where the ECO route leaves markers (``make eco_route2``).
 
 What stays open
 ---------------

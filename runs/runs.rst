@@ -57,6 +57,9 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    bfb232f  8          release, ``make signoff``       final      +16.9     0         +3.7   1       --          flow extraction, both corners
    bfb232f  8          release, ``make signoff``       sign-off   +19.8     0         +3.7   1       --          SIGNOFF FAIL: routing (1 marker); record open; own steps pass; 3 h 45 min
    bfb232f  8          release build, ``--record``     sign-off   +19.8     0         +3.7   1       --          same figures; ``runs/signoff.csv`` written
+   bfb232f  8          ``--only drc --seed 2``         sign-off   --        --        --     --      --          drc passed: no V1.S.2 in a second draw of 100 windows
+   bfb232f  8          second ECO round, by hand       eco        +16.9     0         +6.9   --      --          release build's ECO route and its marker; 2 cells moved
+   bfb232f  8          second ECO round, by hand       eco_route  --        --        --     0       --          seven passes, 72 min, 18.5 GB
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for

@@ -49,7 +49,7 @@ in `runs/signoff.csv` now. Every one of the project's own steps passed.
 | clock-pin slew | at most 60 ps | 45.4 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
 | port registers near the mean arrival | within 44.5 ps | 31.9 ps at SS, 24.7 ps at TT, 22.1 ps at FF | sign-off `clocks` |
 | routing | no marker | **1 router marker** (M3, VSS against `net542` at 199.40, 59.92 um) | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 0 in 100 of 496 windows | sign-off `drc` |
+| DRC | no rule beyond a stock block's | 0 in 100 of 496 windows; 0 in another 100 with `--seed 2` | sign-off `drc` |
 | LVS | clean | clean | sign-off `lvs` |
 | static IR drop | 3% per rail | VDD 0.83% (5.21 mV), VSS 1.17% (7.40 mV) | sign-off `ir` |
 | SLVT share | at most 35% of cells | 1.86% (2,077 of 111,817) | `make measure` |
