@@ -125,6 +125,24 @@ passes, 27,911, 2,850, 1,924, 62, 10, 10 and 0 markers, in 72 minutes at 18.5 GB
 machine shared with other runs. The flow after the release (commit 90a51fd) runs such
 a second round where the ECO route leaves markers (``make eco_route2``).
 
+``final.tcl`` and ``gds.py`` on that database, then ``signoff run signoff/mctf.toml -j 8``
+from a worktree of commit 90a51fd whose ``build/flow`` linked to the trial's final
+database and GDS and to the release build's synthesis, with the ``mctf:routing`` row
+taken out of its pending list, ended::
+
+   PASS  routing      6 of 6 items passed, 1721 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mctf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with setup +16.7 ps at SS and hold +6.4 ps at FF, clock-pin slew 45.0 ps at TT, port
+registers within 35.1 ps of the mean, IR drop 0.83% and 1.17%, and 0 DRC markers in the
+default draw of windows. The project's measurements on it: insertion 253.8 to 327.8 ps
+at SS, skew 74.0 / 61.6 / 54.5 ps at SS / TT / FF, SLVT 1.86%, gated 99.37%, idle
+13.6% and half load 58.2% of 25.69 mW. The scan flush, the four-state check and the
+views were not run on it. This is a trial by hand on the release build, not a
+``make signoff`` from a clean checkout, so it signs nothing off; it shows that the
+second round clears the last failure of release 1.0.
+
 What stays open
 ---------------
 

@@ -60,6 +60,8 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    bfb232f  8          ``--only drc --seed 2``         sign-off   --        --        --     --      --          drc passed: no V1.S.2 in a second draw of 100 windows
    bfb232f  8          second ECO round, by hand       eco        +16.9     0         +6.9   --      --          release build's ECO route and its marker; 2 cells moved
    bfb232f  8          second ECO round, by hand       eco_route  --        --        --     0       --          seven passes, 72 min, 18.5 GB
+   bfb232f  8          second ECO round, by hand       final      +12.7     0         +3.9   0       --          flow extraction, both corners
+   bfb232f  8          second ECO round, ``signoff``   sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 28 passed (trial, not a clean build); idle 13.6%
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for

@@ -87,9 +87,10 @@ Open, each in `signoff/pending` with its figure:
   registers beside it. In the release build the detailed route ended clean, so the ECO
   stage moved nothing, and the ECO route, which routes every net again, left the
   marker. The flow of release 1.0 had no second ECO round. A second round, run by
-  hand on the release build, cleared the marker (`runs/release-1.0.rst`), and the flow
-  now runs it where the ECO route leaves markers (`make eco_route2`); that flow has not
-  yet been run from a clean checkout.
+  hand on the release build, cleared the marker, and `signoff run` on that database
+  ended `SIGNOFF PASS mctf: 28 passed` (`runs/release-1.0.rst`); that was a trial, not
+  a clean build. The flow now runs the second round where the ECO route leaves markers
+  (`make eco_route2`), but it has not yet been run from a clean checkout.
 * Shift-mode Liberty views: they hold no arc for `scan_in` or `scan_out` (`doc/flow.rst`).
 * Two mutants survive (`runs/mutants-survivors.rst`). Two of the three proof steps for
   survivor 18 are proved (`make formal`); the blend step is undecided. Survivor 110
