@@ -92,6 +92,9 @@ Open, each in `signoff/pending` with its figure:
   a clean build. The flow now runs the second round where the ECO route leaves markers
   (`make eco_route2`), but it has not yet been run from a clean checkout.
 * Shift-mode Liberty views: they hold no arc for `scan_in` or `scan_out` (`doc/flow.rst`).
+* A weakness, not a miss: skew at SS is 72.6 ps against 80 ps. The split clock leaves'
+  registers are clocked a few ps earlier than the rest (68.8 ps before the split, on
+  the previous layout).
 * Two mutants survive (`runs/mutants-survivors.rst`). Two of the three proof steps for
   survivor 18 are proved (`make formal`); the blend step is undecided. Survivor 110
   has no proof.
