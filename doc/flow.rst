@@ -55,7 +55,8 @@ changes, not when a file is merely touched.
                                  control output may be unknown after reset
    ``*-selftest``                each of the five checks above, shown to fail on a bad input
    ``picture``                   ``doc/layout.png`` by unit and ``runs/clock-nets.png``
-   ``formal``                    the proofs about mutant survivor 18, with SymbiYosys
+   ``formal``                    the proofs about mutant survivors 18 and 110, with SymbiYosys
+   ``formal-selftest``           each proof shown to fail on a bad input
    ``clean``                     removes ``build/flow`` and the sign-off folders
    ============================  ==============================================================
 

@@ -41,6 +41,14 @@ mutate arbiter_access3_low.v mctf_arbiter.v mctf_arbiter rename \
 mutate early_finish/mctf_sched.v mctf_sched.v mctf_sched keep \
   "s/if (blend_done)$/if (blend_done || blend_level1_written)/"
 
+# Scheduler that starts the blend again while it runs
+mutate early_start/mctf_sched.v mctf_sched.v mctf_sched keep \
+  "s/blend_start <= advance \& motion_full;/blend_start <= (advance | blend_en) \& motion_full;/"
+
+# Blend that reports done once the writers reach level 1
+mutate done_level1/mctf_blend.v mctf_blend.v mctf_blend keep \
+  "s/end else if (active \\&\\& synthesis_finished \\&\\& luma_finished \\&\\& chroma_finished) begin/end else if (active \\&\\& luma_band == 2'd1) begin/"
+
 # Blend that reports done one cycle after its start
 mutate early_done/mctf_blend.v mctf_blend.v mctf_blend keep \
   "s/end else if (active \\&\\& synthesis_finished \\&\\& luma_finished \\&\\& chroma_finished) begin/end else if (active) begin/"

@@ -39,12 +39,22 @@ case $mode in
     check lvl2_return held_high PASS
     check sched_blend_gate rtl PASS
     check blend_l2_quiet rtl PASS
+    check blend_l2_quiet state PASS
+    check h0c_grant rtl PASS
+    check blend_chroma_finish rtl PASS
+    check blend_chroma_finish state PASS
+    check blend_chroma_finish cover PASS
     ;;
   selftest)
     check lvl2_return held_low FAIL
     check lvl2_return free_gate FAIL
     check sched_blend_gate early_finish FAIL
+    check sched_blend_gate early_start FAIL
     check blend_l2_quiet early_done FAIL
+    check blend_l2_quiet level1_done FAIL
+    check h0c_grant no_pause FAIL
+    check blend_chroma_finish early_done FAIL
+    check blend_chroma_finish free_grant FAIL
     ;;
   *)
     echo "usage: run_proofs.sh proofs|selftest WORK" >&2

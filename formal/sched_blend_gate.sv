@@ -460,4 +460,13 @@ module sched_blend_gate #(
     end
   end
 
+  // Check that the blend starts only while idle, and that its clock runs only with hist_rx's
+  // The blend proofs in blend_tile.sv assume the first, and blend_chroma_finish also the second.
+  always @(*) begin
+    if (settled) begin
+      assert (!blend_start || !active);
+      assert (!blend_gate_en || hist_gate_en);
+    end
+  end
+
 endmodule

@@ -36,7 +36,7 @@ in `runs/signoff.csv` now. Every one of the project's own steps passed.
 | rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (commit 2941049) | sign-off `goals`; `scripts/rate_check.sh` |
 | bench against the model | every run passes | 8 of 8 runs | sign-off `bench` |
 | coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110 (`runs/mutants-survivors.rst`) | sign-off `mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110, both proved equivalent by `make formal` (`runs/mutants-survivors.rst`) | sign-off `mutants` |
 | cells | about 110,000 at SAD_ELEMS = 8 | 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | sign-off `size` |
 | outline | near 2:1, die 46,200 to 47,300 um2 | die 302.45 x 153.90 um (46,548 um2), core 298.13 x 149.58 um | sign-off `goals` |
 | utilization | 54% at floorplan | 54.0% at floorplan, 56.8% routed | `make measure` |
@@ -95,9 +95,10 @@ Open, each in `signoff/pending` with its figure:
 * A weakness, not a miss: skew at SS is 72.6 ps against 80 ps. The split clock leaves'
   registers are clocked a few ps earlier than the rest (68.8 ps before the split, on
   the previous layout).
-* Two mutants survive (`runs/mutants-survivors.rst`). Two of the three proof steps for
-  survivor 18 are proved (`make formal`); the blend step is undecided. Survivor 110
-  has no proof.
+* Two mutants survive sign-off's `mutants` check, whose own proof of each runs out of
+  time. `make formal` proves both equivalent to the design on every reachable state;
+  the step from the free-running to the gated blend clock and the top level's wiring
+  rest on reading (`runs/mutants-survivors.rst`).
 
 ## RTL freeze
 
@@ -112,8 +113,8 @@ to 47,300 um2.
 ## Running it
 
 You need the installed `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD, Verilator, KLayout and the ASAP7 platform of the OpenROAD flow
-scripts under `$FLOW_HOME`. Python's pytest comes from Debian's `python3-pytest`.
+`read_slang`, SymbiYosys with Yices, OpenROAD, Verilator, KLayout and the ASAP7
+platform of the OpenROAD flow scripts under `$FLOW_HOME`. Python's pytest comes from Debian's `python3-pytest`.
 
 The test command, which CI runs:
 
@@ -122,9 +123,9 @@ The test command, which CI runs:
 It runs the model's tests, `signoff run signoff/mctf.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement (without the
 timing-driven pass) with the floorplan check and `signoff run --early` on the placed
-database, and the four-state check of the RTL with its self-test. It ends with a line
-`test: N passed, N failed`, and took 12 minutes for commit bfb232f (a clean clone, empty
-HOME).
+database, the proofs about the two mutant survivors (`make formal`) and their
+self-test, and the four-state check of the RTL with its self-test. It ends with a line
+`test: N passed, N failed`.
 
 The full flow is `make final`: it runs every stage and the two ECO stages after the
 detailed route (`make eco eco_route`), which move cells with setup slack to RVT, split
@@ -139,13 +140,12 @@ the sign-off command and beside it the project's own steps (`make measure`,
 `scan-flush`, `power-shares`, `xcheck` and `views-check`), and prints one line for
 each; only `SIGNOFF PASS` counts as a pass. Each own step has a `-selftest` target
 that shows it failing on a bad input. `make formal` runs the proofs about the mutant
-survivors with SymbiYosys, and `make formal-selftest` shows each of them failing on a
-bad input; `make formal` fails today, because its blend step ends undecided after 30
-minutes. `build/` is a work folder and is never committed.
+survivors with SymbiYosys and Yices (about 2.5 minutes), and `make formal-selftest`
+shows each of them failing on a bad input (`runs/mutants-survivors.rst`). `build/` is
+a work folder and is never committed.
 
 Besides the tools named above, the own steps use Icarus Verilog (`iverilog`, which
-`scripts/xcheck.sh` installs from Debian when it is missing), SymbiYosys for `make
-formal`, and ImageMagick for `make picture`.
+`scripts/xcheck.sh` installs from Debian when it is missing) and ImageMagick for `make picture`.
 
 ## Layout of the repository
 
