@@ -62,6 +62,11 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    bfb232f  8          second ECO round, by hand       eco_route  --        --        --     0       --          seven passes, 72 min, 18.5 GB
    bfb232f  8          second ECO round, by hand       final      +12.7     0         +3.9   0       --          flow extraction, both corners
    bfb232f  8          second ECO round, ``signoff``   sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 28 passed (trial, not a clean build); idle 13.6%
+   de214b9  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 7 passed, 0 failed; 25 min beside the build
+   de214b9  8          clean build, ``make signoff``   cts        +0.4      0         +10.0  --      --          clean clone, empty ``build/``; as release; ``clean-build.rst``
+   de214b9  8          clean build, ``make signoff``   groute     +8.4      0         +9.8   --      --          488 hold buffers, as release; 35 min
+   de214b9  8          clean build, ``make signoff``   route      --        --        --     0       --          seven passes, as release; 107 min, 18.1 GB
+   de214b9  8          clean build, ``make signoff``   eco        +12.5     0         +6.4   --      --          as release; later stages not yet run
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -90,6 +95,8 @@ Records:
 * ``layout2.rst``: the second layout, with the grid sized from the drop budget, the
   chains ordered by clock arrival and the hold margins, and its sign-off run.
 * ``release-1.0.rst``: the ``make signoff`` run of release 1.0 from a clean clone.
+* ``clean-build.rst``: the clean build of the flow with the second ECO round, and the
+  CI rehearsal of the same commit.
 * ``eco-vt.rst``: the causes of the V1.S.2 markers, the TT clock-pin slew and the idle
   power share, the changes of commit bfb232f, and their ECO part tried on the second
   layout's routed database.

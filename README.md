@@ -26,7 +26,9 @@ full `signoff run signoff/mctf.toml -j 8` and the project's own steps, 3 h 45 mi
 all (`runs/release-1.0.rst`). The RTL is frozen at commit 407dbeb. The sign-off run
 ended `SIGNOFF FAIL mctf (not signed off): 26 passed; failed: routing; open: record`.
 The one failure is a single router marker, an M3 spacing between a VSS via stack and
-a signal pin under it, which the ECO route left; it is listed in `signoff/pending`.
+a signal pin under it, which the ECO route left. The flow has since gained a second ECO
+round that cleared it in a trial, and `signoff/pending` no longer lists it; the clean
+build of that flow has not finished (see the open items below).
 `record` was open because `runs/signoff.csv` held the previous layout's figures; a
 second run on the same build with `--record` wrote this build's figures, and they are
 in `runs/signoff.csv` now. Every one of the project's own steps passed.
@@ -79,18 +81,22 @@ a self-test that shows it failing on a bad input. DRC rule V1.S.2, the TT clock-
 slew and the idle power share, which the previous layout missed, are met on this one
 (`runs/eco-vt.rst`, `runs/release-1.0.rst`).
 
-Open, each in `signoff/pending` with its figure:
+Open (`signoff/pending` holds the mutant survivors and the shift-mode views):
 
-* Routing: one M3 spacing marker between a VSS via stack's pad and the signal pin
-  under it, left by the ECO route. The previous layout had its last marker at the
-  same place after the detailed route, and its ECO stage cleared it by moving the two
-  registers beside it. In the release build the detailed route ended clean, so the ECO
-  stage moved nothing, and the ECO route, which routes every net again, left the
-  marker. The flow of release 1.0 had no second ECO round. A second round, run by
-  hand on the release build, cleared the marker, and `signoff run` on that database
+* Sign-off from a clean build of the current flow. The release build's one M3 spacing
+  marker, between a VSS via stack's pad and the signal pin under it, was left by the
+  ECO route. The previous layout had its last marker at the same place after the
+  detailed route, and its ECO stage cleared it by moving the two registers beside it.
+  In the release build the detailed route ended clean, so the ECO stage moved nothing,
+  and the ECO route, which routes every net again, left the marker. A second round, run
+  by hand on the release build, cleared the marker, and `signoff run` on that database
   ended `SIGNOFF PASS mctf: 28 passed` (`runs/release-1.0.rst`); that was a trial, not
   a clean build. The flow now runs the second round where the ECO route leaves markers
-  (`make eco_route2`), but it has not yet been run from a clean checkout.
+  (`make eco_route2`), so `signoff/pending` has no routing row. Its clean build
+  (`make signoff` in a clean clone of de214b9) has not finished: its stages up to the
+  ECO stage gave the release build's figures exactly, on a machine about twice as slow,
+  and the rest of it is still to run (`runs/clean-build.rst`). Until it ends, the
+  figures in the table are those of the release build.
 * Shift-mode Liberty views: they hold no arc for `scan_in` or `scan_out` (`doc/flow.rst`).
 * A weakness, not a miss: skew at SS is 72.6 ps against 80 ps. The split clock leaves'
   registers are clocked a few ps earlier than the rest (68.8 ps before the split, on
