@@ -43,16 +43,19 @@ ideal clocks before the tree and propagated after it.
 Where it stands
 ---------------
 
-The ECO route started at 16:13 and had finished two of its passes, with 28,132 and
-2,986 markers as in the release build, when this record was written at 17:50. Nothing
-after it has run yet: no ``final`` database, views, sign-off run, second DRC draw or
-own measurement of this build exists, so none of its figures stands in the README.
+The ECO route ran from 16:13 to 18:13 (120 min, against 46 in the release build) and
+gave the release build's twelve passes exactly: 28,132, 2,986, 2,000, 93, 10, 10, then
+1 in each of the last six. Its one marker is the release build's, an M3 spacing between
+VSS and ``net542`` at (199.388, 59.923) um, so ``make eco_route2`` began the second
+round. The run was stopped there, in the second round's ECO stage, since the rest, about
+five hours at this pace, could not finish in the time the machine had left. Nothing after the ECO route exists yet: no
+``final`` database, views, sign-off run, second DRC draw or own measurement of this
+build, so none of its figures stands in the README.
 
-At this pace the stages after the ECO stage take about seven more hours (the ECO
-route, the second round, ``final``, the views and the sign-off run with the project's
-own steps, which took 46, 78, 6, 6 and 55 minutes in the release build and its trial).
-The build folder is kept, and ``make signoff`` in the same clone takes it up again from
-the first stage whose inputs' fingerprint changed; every stage before it is kept as it
+At this pace what remains takes about five hours: the second round, ``final``, the
+views and the sign-off run with the project's own steps took 78, 6, 6 and 55 minutes
+in the release build and its trial. The stages' databases were kept, and ``make signoff`` in the same clone takes the build up
+again from the first stage whose inputs' fingerprint changed; every stage before it is kept as it
 is.
 
 CI rehearsal

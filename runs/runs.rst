@@ -66,7 +66,8 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    de214b9  8          clean build, ``make signoff``   cts        +0.4      0         +10.0  --      --          clean clone, empty ``build/``; as release; ``clean-build.rst``
    de214b9  8          clean build, ``make signoff``   groute     +8.4      0         +9.8   --      --          488 hold buffers, as release; 35 min
    de214b9  8          clean build, ``make signoff``   route      --        --        --     0       --          seven passes, as release; 107 min, 18.1 GB
-   de214b9  8          clean build, ``make signoff``   eco        +12.5     0         +6.4   --      --          as release; later stages not yet run
+   de214b9  8          clean build, ``make signoff``   eco        +12.5     0         +6.4   --      --          as release
+   de214b9  8          clean build, ``make signoff``   eco_route  --        --        --     1       --          twelve passes, as release; 120 min; stopped in the second round
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for

@@ -94,8 +94,9 @@ Open (`signoff/pending` holds the mutant survivors and the shift-mode views):
   a clean build. The flow now runs the second round where the ECO route leaves markers
   (`make eco_route2`), so `signoff/pending` has no routing row. Its clean build
   (`make signoff` in a clean clone of de214b9) has not finished: its stages up to the
-  ECO stage gave the release build's figures exactly, on a machine about twice as slow,
-  and the rest of it is still to run (`runs/clean-build.rst`). Until it ends, the
+  ECO route gave the release build's figures exactly, on a machine about twice as slow,
+  the ECO route left the release build's one marker, and the second round and the rest
+  are still to run (`runs/clean-build.rst`). Until it ends, the
   figures in the table are those of the release build.
 * Shift-mode Liberty views: they hold no arc for `scan_in` or `scan_out` (`doc/flow.rst`).
 * A weakness, not a miss: skew at SS is 72.6 ps against 80 ps. The split clock leaves'
