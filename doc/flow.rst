@@ -531,7 +531,9 @@ scripts once more, on the ECO route's database and its marker report, and otherw
 takes the ECO route's database as it is. In the release 1.0 build the detailed route
 ended clean, so the first round moved no cell, and the ECO route left one M3 marker at
 a pin under a via stack; a second round, run by hand on that build, moved the two
-registers beside it and routed clean in seven passes (``runs/release-1.0.rst``).
+registers beside it and routed clean in seven passes (``runs/release-1.0.rst``). The
+clean build of commit de214b9 ran the same second round through ``make signoff`` with
+the same result, and signed off (``runs/clean-build.rst``).
 ``make final`` takes the last round's database (``ROUTED_STAGE=route`` takes the
 detailed route's instead). On the
 second layout the two stages took 1 hour and cleared the hold and slew misses and the

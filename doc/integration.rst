@@ -64,13 +64,13 @@ latency inside their arcs.
    ======  ===================  ==========  ==========
    corner  insertion delay      mean        skew
    ======  ===================  ==========  ==========
-   SS      254.1 to 326.7 ps    286.8 ps    72.6 ps
-   TT      203.7 to 264.0 ps    228.2 ps    60.2 ps
-   FF      179.5 to 232.7 ps    199.2 ps    53.2 ps
+   SS      253.8 to 327.8 ps    287.1 ps    74.0 ps
+   TT      203.4 to 265.0 ps    228.5 ps    61.6 ps
+   FF      179.1 to 233.6 ps    199.5 ps    54.5 ps
    ======  ===================  ==========  ==========
 
-The figures are from ``make measure`` in the ``make signoff`` run of release 1.0 (a
-clean build of commit bfb232f, ``runs/release-1.0.rst``). The macros' clock pins are among the
+The figures are from ``make measure`` in the ``make signoff`` run that signed the block
+off (a clean build of commit de214b9, ``runs/clean-build.rst``). The macros' clock pins are among the
 sinks, and their timing view is typical only, so paths through them are estimates.
 
 ``rst_n`` is synchronous to ``clk`` and comes from the chip's reset controller with an
@@ -134,16 +134,16 @@ join the M9 straps between the rails. Feed every M9 strap from the chip's grid.
    ===========================================  ==================  ========
    figure                                       value               limit
    ===========================================  ==================  ========
-   standard cells, full load                    25.76 mW            --
-   standard cells at idle, share of full load   3.54 mW, 13.7%      15%
-   standard cells at half load, share           15.02 mW, 58.3%     60%
+   standard cells, full load                    25.69 mW            --
+   standard cells at idle, share of full load   3.50 mW, 13.6%      15%
+   standard cells at half load, share           14.97 mW, 58.2%     60%
    macros, full load                            5.00 mW             --
    static drop, VDD                             5.21 mV, 0.83%      3%
    static drop, VSS                             7.40 mV, 1.17%      3%
    ===========================================  ==================  ========
 
 The power figures are from ``make power-shares`` and the drop from sign-off's ``ir``
-check, in the same run of release 1.0. The
+check, in the same run. The
 SRAM macros have a typical view only, so their power is an estimate. Sign-off counts
 3 mW for each 256 x 128 macro and 2 mW for each 256 x 64 macro at one access per
 cycle. The drop is the block's own, with every M9 strap held at the supply, so the

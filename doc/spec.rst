@@ -328,11 +328,12 @@ edge under the 60 ps limit at TT.
 The insertion budget is 350 ps at SS. From the pin to a flip-flop the tree passes a
 root buffer, a unit gate, up to three branch levels, balancing buffers where a branch
 ends early, and a leaf gate or buffer. Its longest wire runs from the clock pin on the
-south edge to the registers under the history pins on the north edge. In the release
-1.0 build, after its ECO route, the tree measured 254.1 to 326.7 ps at SS with 72.6 ps
-of skew, a margin of 23 ps on insertion and 7 ps on skew; the split leaves' registers
-are clocked a few ps earlier than the rest. SLVT takes about 15% off every stage against
-LVT, which the insertion budget needs, at the cost of leakage at idle.
+south edge to the registers under the history pins on the north edge. In the signed
+build (commit de214b9), after its second ECO round, the tree measured 253.8 to 327.8 ps
+at SS with 74.0 ps of skew, a margin of 22 ps on insertion and 6 ps on skew; the split
+leaves' registers are clocked a few ps earlier than the rest. SLVT takes about 15% off
+every stage against LVT, which the insertion budget needs, at the cost of leakage at
+idle.
 
 Power grid
 ~~~~~~~~~~
@@ -342,7 +343,7 @@ keep M1 to M7. The M9 pitch is sized from the static-drop budget of 3% of 0.63 V
 (18.9 mV). The worst drop sits at a strong clock buffer between two stacks and grows
 in proportion to the stack spacing along the rail. The first layouts, at a 2.7 um
 pitch, read 1.14 mV, so a pitch of 10.8 um gives about 4.6 mV, four times below the
-budget, with a quarter of the stacks. The release 1.0 build read 5.21 mV (0.83%) on
+budget, with a quarter of the stacks. The signed build read 5.21 mV (0.83%) on
 VDD and 7.40 mV (1.17%) on VSS. The flow document gives the grid's layers and widths.
 
 Floorplan

@@ -67,7 +67,12 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    de214b9  8          clean build, ``make signoff``   groute     +8.4      0         +9.8   --      --          488 hold buffers, as release; 35 min
    de214b9  8          clean build, ``make signoff``   route      --        --        --     0       --          seven passes, as release; 107 min, 18.1 GB
    de214b9  8          clean build, ``make signoff``   eco        +12.5     0         +6.4   --      --          as release
-   de214b9  8          clean build, ``make signoff``   eco_route  --        --        --     1       --          twelve passes, as release; 120 min; stopped in the second round
+   de214b9  8          clean build, ``make signoff``   eco_route  --        --        --     1       --          twelve passes, as release; 120 min; marker as release
+   de214b9  8          clean build, second round       eco        +16.9     0         +6.9   --      --          2 registers moved from the marker; 7 min, after a restart
+   de214b9  8          clean build, second round       eco_route  --        --        --     0       --          seven passes, as the trial; 101 min, 18.4 GB
+   de214b9  8          clean build, ``make signoff``   final      +12.7     0         +3.9   0       --          flow extraction, both corners; 12 min
+   de214b9  8          clean build, ``make signoff``   sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 29 passed; own steps pass; 59 min
+   de214b9  8          ``--only drc --seed 2``         sign-off   --        --        --     --      --          drc passed on the clean build's final database; 1665 s
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -96,7 +101,7 @@ Records:
 * ``layout2.rst``: the second layout, with the grid sized from the drop budget, the
   chains ordered by clock arrival and the hold margins, and its sign-off run.
 * ``release-1.0.rst``: the ``make signoff`` run of release 1.0 from a clean clone.
-* ``clean-build.rst``: the clean build of the flow with the second ECO round, and the
+* ``clean-build.rst``: the clean build of de214b9 that signed the block off, and the
   CI rehearsal of the same commit.
 * ``eco-vt.rst``: the causes of the V1.S.2 markers, the TT clock-pin slew and the idle
   power share, the changes of commit bfb232f, and their ECO part tried on the second

@@ -19,21 +19,21 @@ Pixels enter on the west edge and leave on the east, the history links are on th
 north edge, and clock, reset and scan are on the south. The clock nets are drawn in
 `runs/clock-nets.png`.
 
-The block is **not signed off**. Release 1.0 is commit bfb232f (tag `v1.0`). The
-figures below come from one `make signoff` in a clean clone of that commit with an
-empty `build/`: every stage from synthesis on, the ECO stages, the hand-off views, the
-full `signoff run signoff/mctf.toml -j 8` and the project's own steps, 3 h 45 min in
-all (`runs/release-1.0.rst`). The RTL is frozen at commit 407dbeb. The sign-off run
-ended `SIGNOFF FAIL mctf (not signed off): 26 passed; failed: routing; open: record`.
-The one failure is a single router marker, an M3 spacing between a VSS via stack and
-a signal pin under it, which the ECO route left. The flow has since gained a second ECO
-round that cleared it in a trial, and `signoff/pending` no longer lists it; the clean
-build of that flow has not finished (see the open items below).
-`record` was open because `runs/signoff.csv` held the previous layout's figures; a
-second run on the same build with `--record` wrote this build's figures, and they are
-in `runs/signoff.csv` now. Every one of the project's own steps passed.
+The block is **signed off**. One `make signoff` in a clean clone of commit de214b9
+with an empty `build/` built every stage from synthesis on, the ECO stages and the
+second ECO round included, wrote the hand-off views, ran the full
+`signoff run signoff/mctf.toml -j 8` and the project's own steps, and ended
+`SIGNOFF PASS mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+with every own step passing (`runs/clean-build.rst`). The run took about nine hours on
+a 15-core machine; it was stopped once, in the second round's ECO stage, and the same
+command in the same clone and build folder took it up again from that stage, keeping
+every stage before it. The figures below are that run's. Commit de214b9 differs from
+release 1.0 (commit bfb232f, tag `v1.0`, `runs/release-1.0.rst`), whose sign-off failed
+on one router marker, by the second ECO round, which cleared that marker, and by
+proofs and documents; the RTL is frozen at commit 407dbeb. Later commits change only
+the documents and records.
 
-| target | required | measured (release build of bfb232f) | run |
+| target | required | measured (clean build of de214b9) | run |
 |---|---|---|---|
 | rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (commit 2941049) | sign-off `goals`; `scripts/rate_check.sh` |
 | bench against the model | every run passes | 8 of 8 runs | sign-off `bench` |
@@ -42,23 +42,23 @@ in `runs/signoff.csv` now. Every one of the project's own steps passed.
 | cells | about 110,000 at SAD_ELEMS = 8 | 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | sign-off `size` |
 | outline | near 2:1, die 46,200 to 47,300 um2 | die 302.45 x 153.90 um (46,548 um2), core 298.13 x 149.58 um | sign-off `goals` |
 | utilization | 54% at floorplan | 54.0% at floorplan, 56.8% routed | `make measure` |
-| setup, every mode and corner | met | +19.8 ps (SS, `func`), TT +155.8 ps, FF +215.6 ps | sign-off `slack` |
-| hold, every mode and corner | met | +3.7 ps (FF), SS +22.2 ps, TT +12.3 ps | sign-off `slack` |
-| slew, capacitance | Liberty's and the SDC's limits | met | sign-off `electrical` |
-| port budgets | 355 ps pixel, 445 ps history links | met in both modes | sign-off `sdc`, `slack`, `clocks` |
-| insertion delay over all sinks | at most 350 ps | SS 254.1 to 326.7 ps, TT 203.7 to 264.0 ps, FF 179.5 to 232.7 ps | `make measure` |
-| skew over all sinks | at most 80 ps | SS 72.6 ps, TT 60.2 ps, FF 53.2 ps | `make measure` |
-| clock-pin slew | at most 60 ps | 45.4 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
-| port registers near the mean arrival | within 44.5 ps | 31.9 ps at SS, 24.7 ps at TT, 22.1 ps at FF | sign-off `clocks` |
-| routing | no marker | **1 router marker** (M3, VSS against `net542` at 199.40, 59.92 um) | sign-off `routing` |
+| setup, every mode and corner | met | +16.7 ps (SS, `func`), TT +157.3 ps, FF +217.3 ps | sign-off `slack` |
+| hold, every mode and corner | met | +6.4 ps (FF), SS +23.7 ps, TT +15.3 ps | sign-off `slack` |
+| slew, capacitance | Liberty's and the SDC's limits | met: worst 288.3 ps of 320 ps, 16.33 fF of 23.04 fF | sign-off `electrical` |
+| port budgets | 355 ps pixel, 445 ps history links | met in both modes; the sign-off constraints hold 526 history port delays at 445 ps | sign-off `sdc`, `slack`, `clocks` |
+| insertion delay over all sinks | at most 350 ps | SS 253.8 to 327.8 ps, TT 203.4 to 265.0 ps, FF 179.1 to 233.6 ps | `make measure` |
+| skew over all sinks | at most 80 ps | SS 74.0 ps, TT 61.6 ps, FF 54.5 ps | `make measure` |
+| clock-pin slew | at most 60 ps | 45.0 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
+| port registers near the mean arrival | within 44.5 ps | 35.1 ps at SS, 27.0 ps at TT, 21.2 ps at FF | sign-off `clocks` |
+| routing | no marker | 0 markers, 0 opens, 0 shorts | sign-off `routing` |
 | DRC | no rule beyond a stock block's | 0 in 100 of 496 windows; 0 in another 100 with `--seed 2` | sign-off `drc` |
-| LVS | clean | clean | sign-off `lvs` |
+| LVS | clean | clean (7 of 7 items) | sign-off `lvs` |
 | static IR drop | 3% per rail | VDD 0.83% (5.21 mV), VSS 1.17% (7.40 mV) | sign-off `ir` |
-| SLVT share | at most 35% of cells | 1.86% (2,077 of 111,817) | `make measure` |
+| SLVT share | at most 35% of cells | 1.86% (2,081 of 111,828) | `make measure` |
 | flip-flops behind clock gates | at least 92% | 99.37% (23,050 of 23,195) | `make measure` |
-| standard-cell power at full load | reported | 25.76 mW at SS; macros 5.00 mW | `make power-shares` |
-| idle power | at most 15% of full load | 13.7% (3.54 mW) | `make power-shares` |
-| half-load power | at most 60% of full load | 58.3% (15.02 mW) | `make power-shares` |
+| standard-cell power at full load | reported | 25.69 mW at SS; macros 5.00 mW; sign-off power 48.49 mW | `make power-shares`, sign-off `power` |
+| idle power | at most 15% of full load | 13.6% (3.50 mW) | `make power-shares` |
+| half-load power | at most 60% of full load | 58.2% (14.97 mW) | `make power-shares` |
 | scan flush | every chain shifts | 16 chains, 23,195 flip-flops, 0 mismatches | `make scan-flush` |
 | control outputs after reset | never unknown | none unknown in 7,204 cycles, on the RTL and the netlist | `make xcheck` |
 | netlist checks | pass | size, structure, equiv, rtl, crossings and gatesim (16 of 16) pass | sign-off |
@@ -78,30 +78,22 @@ LEF against the GDS (`make views-check`); the clock tree built by script; the po
 grid sized from the drop budget; the chains ordered by clock arrival; `make signoff`
 from a clean checkout as one command; the project's own measurement scripts, each with
 a self-test that shows it failing on a bad input. DRC rule V1.S.2, the TT clock-pin
-slew and the idle power share, which the previous layout missed, are met on this one
-(`runs/eco-vt.rst`, `runs/release-1.0.rst`).
+slew and the idle power share, which the second layout missed, are met since release
+1.0 (`runs/eco-vt.rst`, `runs/release-1.0.rst`). The router marker that release 1.0's
+ECO route left, an M3 spacing between a VSS via stack's pad and the signal pin under
+it, is cleared by the second ECO round (`make eco_route2`), which moves the two
+registers beside it and routes again; sign-off of the clean build of de214b9 passed
+with no marker, and a second draw of DRC windows (`--seed 2`) on its final database
+passed too (`runs/clean-build.rst`).
 
 Open (`signoff/pending` holds the mutant survivors and the shift-mode views):
 
-* Sign-off from a clean build of the current flow. The release build's one M3 spacing
-  marker, between a VSS via stack's pad and the signal pin under it, was left by the
-  ECO route. The previous layout had its last marker at the same place after the
-  detailed route, and its ECO stage cleared it by moving the two registers beside it.
-  In the release build the detailed route ended clean, so the ECO stage moved nothing,
-  and the ECO route, which routes every net again, left the marker. A second round, run
-  by hand on the release build, cleared the marker, and `signoff run` on that database
-  ended `SIGNOFF PASS mctf: 28 passed` (`runs/release-1.0.rst`); that was a trial, not
-  a clean build. The flow now runs the second round where the ECO route leaves markers
-  (`make eco_route2`), so `signoff/pending` has no routing row. Its clean build
-  (`make signoff` in a clean clone of de214b9) has not finished: its stages up to the
-  ECO route gave the release build's figures exactly, on a machine about twice as slow,
-  the ECO route left the release build's one marker, and the second round and the rest
-  are still to run (`runs/clean-build.rst`). Until it ends, the
-  figures in the table are those of the release build.
 * Shift-mode Liberty views: they hold no arc for `scan_in` or `scan_out` (`doc/flow.rst`).
-* A weakness, not a miss: skew at SS is 72.6 ps against 80 ps. The split clock leaves'
+* A weakness, not a miss: skew at SS is 74.0 ps against 80 ps. The split clock leaves'
   registers are clocked a few ps earlier than the rest (68.8 ps before the split, on
   the previous layout).
+* `runs/signoff.csv` holds the release build's figures; the signed run matched them
+  within the record's bounds (17 of 17) and was not written to it with `--record`.
 * Two mutants survive sign-off's `mutants` check, whose own proof of each runs out of
   time. `make formal` proves both equivalent to the design on every reachable state;
   the step from the free-running to the gated blend clock and the top level's wiring
