@@ -98,7 +98,14 @@ goals' items, from the run's ``report.json``::
 
 ``record`` compared the run's figures with ``runs/signoff.csv``, which holds those of
 the release build; all 17 are within their bounds (setup 16.67 ps against 19.84 ps
-recorded, hold 6.36 ps against 3.73 ps, power 48.49 mW against 48.56 mW).
+recorded, hold 6.36 ps against 3.73 ps, power 48.49 mW against 48.56 mW). A second
+run on the same build, ``signoff run signoff/mctf.toml -j 8 --record --out
+build/signoff-record`` (58 min), gave the same figures line and ended::
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mctf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``runs/signoff.csv`` holds its figures now.
 
 The history ports are held to 445 ps in ``func``: the sign-off's constraints of the
 slow corner (``build/signoff-full/timing/func/SS/audit.sdc``) hold 526 entries at
@@ -169,8 +176,6 @@ What stays open
   (``mutants-survivors.rst``). ``signoff/pending`` lists them.
 * The shift-mode Liberty views hold no arc for ``scan_in`` or ``scan_out``
   (``doc/flow.rst``); ``signoff/pending`` lists it.
-* ``runs/signoff.csv`` holds the release build's figures, which this run matched within
-  the record's bounds; it was not written again with ``--record``.
 
 CI rehearsal
 ------------

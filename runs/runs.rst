@@ -73,6 +73,7 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    de214b9  8          clean build, ``make signoff``   final      +12.7     0         +3.9   0       --          flow extraction, both corners; 12 min
    de214b9  8          clean build, ``make signoff``   sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 29 passed; own steps pass; 59 min
    de214b9  8          ``--only drc --seed 2``         sign-off   --        --        --     --      --          drc passed on the clean build's final database; 1665 s
+   de214b9  8          clean build, ``--record``       sign-off   +16.7     0         +6.4   0       --          same figures; ``runs/signoff.csv`` written; 58 min
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for

@@ -27,7 +27,9 @@ second ECO round included, wrote the hand-off views, ran the full
 with every own step passing (`runs/clean-build.rst`). The run took about nine hours on
 a 15-core machine; it was stopped once, in the second round's ECO stage, and the same
 command in the same clone and build folder took it up again from that stage, keeping
-every stage before it. The figures below are that run's. Commit de214b9 differs from
+every stage before it. The figures below are that run's. A second sign-off run on the
+same build with `--record` gave the same figures line and wrote it to
+`runs/signoff.csv`. Commit de214b9 differs from
 release 1.0 (commit bfb232f, tag `v1.0`, `runs/release-1.0.rst`), whose sign-off failed
 on one router marker, by the second ECO round, which cleared that marker, and by
 proofs and documents; the RTL is frozen at commit 407dbeb. Later commits change only
@@ -92,8 +94,6 @@ Open (`signoff/pending` holds the mutant survivors and the shift-mode views):
 * A weakness, not a miss: skew at SS is 74.0 ps against 80 ps. The split clock leaves'
   registers are clocked a few ps earlier than the rest (68.8 ps before the split, on
   the previous layout).
-* `runs/signoff.csv` holds the release build's figures; the signed run matched them
-  within the record's bounds (17 of 17) and was not written to it with `--record`.
 * Two mutants survive sign-off's `mutants` check, whose own proof of each runs out of
   time. `make formal` proves both equivalent to the design on every reachable state;
   the step from the free-running to the gated blend clock and the top level's wiring
