@@ -137,7 +137,10 @@ the hand-off views (GDS, LEF, Liberty for SS, TT and FF in both modes, netlists,
 and SDC), and `make picture` the two pictures. `make signoff` builds all of it, runs
 the sign-off command and beside it the project's own steps (`make measure`,
 `scan-flush`, `power-shares`, `xcheck` and `views-check`), and prints one line for
-each; only `SIGNOFF PASS` counts as a pass. Each own step has a `-selftest` target
+each; only `SIGNOFF PASS` counts as a pass. It took 3 h 45 min for release 1.0 and about
+nine hours for the signed build on a slower 15-core machine (`runs/clean-build.rst`);
+each stage keeps its database, and the command started again takes the build up from
+the first stage whose inputs changed. Each own step has a `-selftest` target
 that shows it failing on a bad input. `make formal` runs the proofs about the mutant
 survivors with SymbiYosys and Yices (about 2.5 minutes), and `make formal-selftest`
 shows each of them failing on a bad input (`runs/mutants-survivors.rst`). `build/` is
