@@ -20,6 +20,7 @@ CONFIG := flow/config.tcl flow/load.tcl
 SDC := constraints/mctf_func.sdc constraints/mctf_shift.sdc
 
 .PHONY: all synth floorplan gplace place cts groute route eco eco_route eco_route2 final views picture signoff early ci-flow \
+  scan-enable-arrival paths \
   ci-checks model-test rate formal formal-selftest test check-floorplan check-floorplan-selftest views-check \
   views-check-selftest clean FORCE
 all: final views
@@ -168,7 +169,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 PYTHON_EXE ?= python3
 $(B)/views/.done: $(B)/final.odb $(B)/final.spef $(B)/final.gds $(CONFIG) flow/views.tcl $(SDC) \
-  | $(B)/lib/.unpacked $(B)/lib/.unpacked-typical
+  $(B)/views_lib/.done | $(B)/lib/.unpacked $(B)/lib/.unpacked-typical
 	@mkdir -p $(@D)
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
@@ -180,15 +181,24 @@ $(B)/views/.done: $(B)/final.odb $(B)/final.spef $(B)/final.gds $(CONFIG) flow/v
 	@touch $@
 $(B)/final.gds: $(B)/final.odb ;
 
-# Compare the LEF abstract with the GDS
+# Sequential Liberty for the views, with the clock gates' clock arcs unconditional
+$(B)/views_lib/.done: flow/clock_gate_lib.py | $(B)/lib/.unpacked $(B)/lib/.unpacked-typical
+	python3 flow/clock_gate_lib.py $(B)/lib $(@D)
+	@touch $@
+
+# Compare the LEF abstract with the GDS, and require every timed port's arcs in each timing model
+ARC_CHECK = python3 scripts/check_view_arcs.py --views $(B)/views --netlist $(B)/views/mctf.v
 ABSTRACT_CHECK = $(PYTHON_EXE) scripts/check_abstract.py --lef $(B)/views/mctf.lef --gds $(B)/views/mctf.gds \
   --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 views-check: $(B)/views/.done
 	$(ABSTRACT_CHECK) 2>&1 | tee $(B)/views_check.log
+	$(ARC_CHECK) 2>&1 | tee $(B)/views_arcs.log
 
 # Move one pin, shrink the outline and drop the M8 obstruction in copies, and require each to fail
+# Remove one arc from a copy of three timing models, and require each to fail
 views-check-selftest: $(B)/views/.done
 	$(ABSTRACT_CHECK) --selftest $(B)/views_selftest 2>&1 | tee $(B)/views_check_selftest.log
+	$(ARC_CHECK) --selftest $(B)/views_arcs_selftest 2>&1 | tee $(B)/views_arcs_selftest.log
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -202,6 +212,19 @@ eco_route: $(B)/eco_route.odb
 eco_route2: $(B)/eco_route2.odb
 final: $(B)/final.odb
 views: $(B)/views/.done
+
+# Worst paths of a sign-off run, with the clock, cell and wire shares of each
+PATHS_RUN ?= build/signoff-full
+PATHS_SESSIONS := func_SS func_FF shift_SS shift_FF
+paths: $(foreach session,$(PATHS_SESSIONS),build/paths/$(session).txt)
+build/paths/%.txt: $(PATHS_RUN)/report.json scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	PATHS_SIGNOFF=$(PATHS_RUN) PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PATHS_OUT=$@ $(OPENROAD) scripts/worst_paths.tcl 2>&1 | tee build/paths/$*.log
+
+# Arrival of scan_en at the SE pins at SS, which neither mode times
+scan-enable-arrival: $(B)/final.odb $(B)/final.spef | $(B)/lib/.unpacked
+	$(OPENROAD) scripts/scan_enable_arrival.tcl 2>&1 | tee $(B)/scan_enable_arrival.log
 
 # README picture of the units and record picture of the clock nets
 GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit
@@ -244,7 +267,7 @@ formal-selftest:
 
 # CI places quickly, without the timing-driven pass and the design repair
 ci-flow:
-	$(MAKE) gplace check-floorplan early QUICK_PLACE=1
+	$(MAKE) gplace check-floorplan check-floorplan-selftest early QUICK_PLACE=1
 
 test:
 	@passed=0; failed=0; \

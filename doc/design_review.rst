@@ -16,10 +16,10 @@ First round
    #    severity  failing case                                          fix                                                   covered by
    ===  ========  ====================================================  ====================================================  ==========================================
    R1   serious   A reference chain fed one sample a cycle needs        The chain is loaded in parallel from two row          Bench figure out_px_per_kcycle of at least
-                  8 (S + 7) cycles a pass, 1,288 for seven passes at    registers each block row, about 72 cycles a pass at  400 (workload run); pass length in the
-                  S = 16, so MOTION takes 2,896 cycles (0.354 px a      any S, and the coarse search comes first on           motion unit's own test at S = 8, 16, 24
-                  cycle), and the rate falls as S grows.                ``u_lvl2``.
-   R2   serious   Requests carry no frame: a window of tile t + 1 with  Frame parity and tile index in every request and     Bench DMA model with two frames; workload,
+                  8 (S + 7) cycles a pass, 1,288 for seven passes at    registers each block row, about 72 cycles a pass at   400 (workload run) at S = 8, and at 16 and
+                  S = 16, so MOTION takes 2,896 cycles (0.354 px a      any S, and the coarse search comes first on           24 from ``rate_check.sh``. No pass-length
+                  cycle), and the rate falls as S grows.                ``u_lvl2``.                                           assertion is in the bench.
+   R2   serious   Requests carry no frame: a window of tile t + 1 with  Frame parity and tile index in every request and      Bench DMA model with two frames; workload,
                   ``v0x = -8`` reads columns that tile t has just       write-back; the DMA keeps two frames.                 edges and config runs compared with the
                   written back.                                                                                               model over frame boundaries
    R3   serious   A 21-sample beat is 2.1 writes into a 128-bit macro   Budgets counted in words written; each refine         Throughput figure with a DMA latency of
@@ -40,10 +40,10 @@ First round
                   unit keeps its counters through reset.                                                                      DMA stalled, then an access in the first
                                                                                                                               cycle after reset
    R8   serious   A reset in mid-traffic leaves the DMA inside an open  After reset the block sends a flush beat and          Reset run with each of the four links
-                  write-back packet with stale answers queued, and the  discards history beats up to the marker; pixel       mid-packet, then frames compared with the
+                  write-back packet with stale answers queued, and the  discards history beats up to the marker; pixel        mid-packet, then frames compared with the
                   upstream and downstream mid-tile.                     beats are discarded until a frame start; the first    model
                                                                         output tile starts a frame.
-   R9   serious   ``s_hist_tready`` held low for space while the blend  A request is sent only when its destination is       Stalls run with ``m_pix_tready`` low for
+   R9   serious   ``s_hist_tready`` held low for space while the blend  A request is sent only when its destination is        Stalls run with ``m_pix_tready`` low for
                   is stalled lets the in-order DMA block write-back:    free; the DMA takes write-back whatever the state     1,800 cycles, then drain, compared with the
                   deadlock.                                             of its answers.                                       model
    R10  serious   Packets before three consecutive tiles leave three    One configuration copy a stage plus a write copy.     Config run: packets before four consecutive
@@ -59,7 +59,7 @@ First round
                   um up the pin edge, 80 um from the logic.
    R14  minor     Weights of 0 keep history, so they don't give output  Only bypass or history not valid gives output equal   Bypass run bit-exact; model test of
                   equal to input; the index shift truncated.            to input; the index rounds half up.                   half-way index values
-   R15  minor     The kit's macro model ORs each write into the old     The project's own plain-write models, named in the   Workload run over more than three tiles
+   R15  minor     The kit's macro model ORs each write into the old     The project's own plain-write models, named in the    Workload run over more than three tiles
                   word, so reused slots read stale data.                sign-off configuration.
    R16  minor     Plain edge replication of interleaved chroma puts     Per-component replication at frame edges.             Edges run; model test of chroma
                   Cb into Cr positions.                                                                                       replication

@@ -36,9 +36,11 @@ changes, not when a file is merely touched.
    ``final``                     fill, final database, parasitics, reports and ``final.gds``
    ``views``                     hand-off views in ``build/flow/views/``
    ``check-floorplan``           floorplan and scan check on the floorplan and placed databases
-   ``check-floorplan-selftest``  shows that the check catches a rotated macro and a cut chain
+   ``check-floorplan-selftest``  shows that the check catches a rotated macro, a cut chain and
+                                 a wider die
    ``early``                     ``signoff run --early`` on the placed database
-   ``ci-flow``                   quick ``gplace``, ``check-floorplan`` and ``early``, as CI runs them
+   ``ci-flow``                   quick ``gplace``, ``check-floorplan``, its self-test and
+                                 ``early``, as CI runs them
    ``test``                      the model's tests, ``signoff run --only
                                  lock,design,bench,coverage,mutants``, ``ci-flow``,
                                  ``xcheck-rtl`` and ``xcheck-selftest``
@@ -61,9 +63,10 @@ changes, not when a file is merely touched.
    ============================  ==============================================================
 
 The RTL file list comes from ``design.json``. Tools use at most 8 threads. The
-detailed router and ``signoff run -j 8`` use eight. The other OpenROAD stages use one,
-because the resizer's many small timing updates ran about three times faster on one
-thread than on eight on a shared machine.
+detailed router, the pin access of the global route and ``signoff run -j 8`` use
+eight, and the timing models of the hand-off views use four. The other OpenROAD steps
+use one, because the resizer's many small timing updates ran about three times faster
+on one thread than on eight on a shared machine.
 
 The stage scripts print their progress as lines that start with the stage name, and
 each writes a report ``build/flow/STAGE.rpt`` with the worst slacks, the total
@@ -131,9 +134,12 @@ exceptions are the case analysis on ``scan_en``, each with its reason in the fil
 The flow reads the ``func`` SDC and then lifts the case analysis on ``scan_en``, so
 that the shift paths from each ``QN`` to the next ``SI`` get hold repair at the
 functional period. It also removes the setup check from the ``scan_en`` port, whose
-fanout of some 24,000 pins sign-off times only at the shift period. After the tree is
-built, every stage sets ``clock_tree_built`` and reads the SDC again, so that the port
-budgets refer to the mean clock arrival.
+fanout reaches 23,956 ``SE`` pins (23,195 flip-flops and 761 clock gates). No mode
+times that fanout at all, since both sign-off modes hold ``scan_en`` by case analysis.
+The transition of ``scan_en`` between shift and capture is therefore untimed, which
+is listed as open in the README. After the tree is built, every stage sets
+``clock_tree_built`` and reads the SDC again, so that the port budgets refer to the
+mean clock arrival.
 
 A stage stops with an error when a name in the SDC matches nothing and when
 ``check_setup`` reports an unconstrained endpoint, an unclocked register, a loop or a
@@ -160,11 +166,12 @@ Threshold voltage
 The flip-flops and all buffering use LVT, the usual choice at this clock. Every
 register-to-register path pays the flip-flops' clock-to-output and setup time, so RVT
 flip-flops would take that delay from all of them at once. The clock tree's buffers,
-gates and delay buffers are SLVT. With the same tree in LVT the latest sink was 372 ps
-at SS before balancing, against 325 ps in SLVT and the 350 ps allowed. SLVT leaks most
+gates and delay buffers are SLVT. In the trials on the placement of commit f7a4d3e
+(``runs/clock-tree.rst``), the same tree in LVT had its latest sink at 372 ps at SS
+before balancing, against 325 ps in SLVT and the 350 ps allowed. SLVT leaks most
 (about 50 nW for a NAND2 and 430 nW for a ``BUFx24`` at SS and 100 C): by the Liberty
-tables the tree's 1,914 cells leak about 0.57 mW, against 0.15 mW for the 6,214 LVT
-cells of the tree that the flow's tree builder made. One flavour for the whole tree
+tables that tree's 1,914 cells leaked about 0.57 mW, against 0.15 mW for the 6,214 LVT
+cells of the tree that the stock tree builder made. One flavour for the whole tree
 keeps its branches alike across corners.
 
 Logic is mapped to LVT. Setup repair after placement, after the tree and after global
@@ -197,21 +204,24 @@ direction.
 Data flows west to east: ingest and analysis in the west, motion in the centre, blend
 and synthesis in the east. The history links enter at the centre of the north edge.
 
-The figures below come from one synthesis of the RTL while it is still being written.
-They will move with the RTL until the outline is fixed at RTL freeze.
+The released outline is the one that the clean build of commit de214b9 sized from its
+synthesis and signed off. Because ``floorplan.tcl`` sizes the die afresh from every
+synthesis, a change of the netlist would move the outline and every pin, so
+``scripts/check_floorplan.py`` fails on any other die or core (see Checks).
 
-.. table:: Outline
+.. table:: Outline of the clean build of de214b9
 
-   ==========================================  =======================
+   ==========================================  ==================================
    item                                        value
-   ==========================================  =======================
-   standard cells after the scan swap          16,320 um2
+   ==========================================  ==================================
+   standard cells after the scan swap          16,352 um2
    macros                                      7,725 um2
-   core, at 54% utilization                    297.70 x 149.58 um
+   core, at 54% utilization                    298.134 x 149.580 um (44,595 um2)
+   core origin                                 (2.160, 2.160) um
    rows                                        554
-   die                                         302.02 x 153.90 um
-   aspect ratio (width to height)              1.96
-   ==========================================  =======================
+   die                                         302.454 x 153.900 um (46,548 um2)
+   aspect ratio (width to height)              1.97
+   ==========================================  ==================================
 
 Macros
 ~~~~~~
@@ -222,7 +232,7 @@ west edge of the core and the east group ends at its east edge, which leaves the
 centre of the north edge free for the link registers, ``hist_rx`` and ``hist_tx``
 under the history pins.
 
-.. table:: Macro placement, west to east (lower-left corner of the placed macro)
+.. table:: Macro placement in the clean build of de214b9, west to east (lower-left corner)
 
    =============  ===================  ================  ===========  ==================
    wrapper        master               size (um)         group        origin (um)
@@ -231,12 +241,12 @@ under the history pins.
    ``u_cur0_c``   ``fakeram_256x128``  16.72 x 84        west         30.880, 67.704
    ``u_cur1``     ``fakeram_256x64``   16.72 x 42        west         53.600, 109.704
    ``u_lvl2``     ``fakeram_256x64``   16.72 x 42        west         76.320, 109.704
-   ``u_hist1``    ``fakeram_256x64``   16.72 x 42        east         237.702, 109.704
-   ``u_hist0_y``  ``fakeram_256x128``  16.72 x 84        east         260.422, 67.704
-   ``u_hist0_c``  ``fakeram_256x128``  16.72 x 84        east         283.142, 67.704
+   ``u_hist1``    ``fakeram_256x64``   16.72 x 42        east         238.134, 109.704
+   ``u_hist0_y``  ``fakeram_256x128``  16.72 x 84        east         260.854, 67.704
+   ``u_hist0_c``  ``fakeram_256x128``  16.72 x 84        east         283.574, 67.704
    =============  ===================  ================  ===========  ==================
 
-The free centre of the north edge runs from x = 93.04 to 231.70 um, 138.7 um wide.
+The free centre of the north edge runs from x = 93.04 to 232.13 um, 139.1 um wide.
 
 Every macro is mirrored about x (``MX``). In ``R0`` the address, control and clock
 pins sit 78 to 84 um up the pin edge, so mirroring puts them at the south end, next to
@@ -384,7 +394,7 @@ ideal clocks and legalizes again.
 Clock tree
 ----------
 
-One tree runs from ``clk`` at the centre of the south edge to the 23,226 flip-flops
+One tree runs from ``clk`` at the centre of the south edge to the 23,195 flip-flops
 and the clock pins of the seven macros. ``cts.tcl`` builds it from the placement with
 plain database edits and does not use OpenROAD's tree builder. Gating stays as the
 netlist has it: the RTL's own gates (one for each unit and stage, and one inside each
@@ -422,11 +432,11 @@ Roots
 An enable gate on the free clock with more than 48 flip-flops is treated like a unit
 gate (a root with its own tree), so that its flip-flops stop at idle. A gate at the
 root is clocked about 220 ps before the flip-flops, though, so this is done only where
-the gate's enable has at least 300 ps of setup slack with ideal clocks. Thirteen of the
-fifteen such gates qualify. Eight of them get branch levels and stand at the root, and
-five drive their leaf buffers directly and stay leaves of the free tree. The other two,
-of 120 flip-flops each, whose enables failed by 151 and 190 ps at the root, are copied
-to the leaves like the gates behind the unit gates.
+the gate's enable has at least 300 ps of setup slack with ideal clocks. In the clean
+build of de214b9, 13 of the 16 such gates qualified. Six of them got branch levels and
+stand at the root, and seven drive their leaf buffers directly and stay leaves of the
+free tree. The other three, of 64, 120 and 120 flip-flops, are copied to the leaves
+like the gates behind the unit gates.
 
 Every gate at the root, every copy of more than 16 flip-flops and every macro gate is
 ``ICGx8DC``, whose drive is about twice that of ``ICGx4`` for 2.7 times the clock
@@ -481,19 +491,20 @@ the stage gave:
 Routing and hand-off
 --------------------
 
-Signals are routed on M2 to M7, and clock nets on M4 to M7. The 635 clock nets above
-the leaves take a rule of twice the width and spacing. ``groute.tcl`` repairs design
-rules and timing again on the global routes, with margins of 15 ps on setup, 10 ps on
-hold and 15% on slew. A change after detailed routing costs a whole new detailed route
+Signals are routed on M2 to M7, and clock nets on M4 to M7. The clock nets above the
+leaves (634 in the clean build of de214b9) take a rule of twice the width and spacing.
+``groute.tcl`` repairs design rules and timing again on the global routes, with
+margins of 15 ps on setup, 10 ps on hold and 15% on slew. A change after detailed routing costs a whole new detailed route
 (``runs/eco.rst``), so the margins cover the step from the global-route estimate to
 the extracted wires, which on the first layout moved the worst endpoints by 29 ps on
 setup and 39 ps on hold. The hold margin is the tree stage's, since most hold
 endpoints are shift hops between registers on one leaf, whose clock arrivals the
 estimate gives well, and the ``scan_in`` ports, where the first layout lost the most,
 carry 25 ps of their own. ``route.tcl`` routes in detail in a session of its own,
-without Liberty or timing data, on eight threads. On the second layout the router took
-42 minutes and 21.5 GB, and it stops after twelve passes. The markers that remain are
-written to ``build/flow/route_drc.rpt``.
+without Liberty or timing data, on eight threads. In the clean build of de214b9 the
+router ended clean after seven passes, in 107 minutes and with a peak of 18.1 GB. It
+stops after twelve passes, and the markers that remain are written to
+``build/flow/route_drc.rpt``.
 
 The router reads copies of the cell LEFs in which the ``CLK`` pin of each ``ICGx*DC``
 clock gate is its M2 bar alone, its M1 fingers being obstructions
@@ -582,11 +593,18 @@ would otherwise be counted into every arc, so the integrator's own drivers apply
 SDC files are written from the slow sessions. Their port budgets refer to the clock pin
 of one register, the one nearest the mean clock arrival at SS.
 
-In the ``shift`` sessions OpenSTA times no setup or hold check at the scan
-flip-flops' ``SI`` pins (``report_checks`` through ``SI`` finds no path), so the shift
-models hold arcs only for the ports whose paths avoid the chains, and none for
-``scan_in`` or ``scan_out``. The cause is not yet known, so take the shift timing of
-the scan ports from the sign-off run, not from these models.
+The sessions read the sequential cells from a copy of the kit's Liberty that
+``flow/clock_gate_lib.py`` writes into the build folder. Each clock gate of the kit
+has a falling clock arc with the condition ``(ENA) + (!ENA * SE)``, and with
+``scan_en`` held at 1 OpenSTA then passes no clock through any gate. Before release
+1.0.1 this left every register behind a gate unclocked in the ``shift`` sessions, so
+the shift models held arcs only for the 7 inputs and 31 outputs whose registers are
+free-running, and none for ``scan_in`` or ``scan_out``. In the copy that arc has no
+condition. With ``scan_en`` at 0 the arc was already live, and the ``func`` models
+written from the copy are equal to those written from the kit's Liberty, byte for
+byte, at all three corners.
+
+``scan_en`` is held by case analysis in both modes, so no model has an arc for it.
 
 The kit has one extraction rule set, so one SPEF serves every corner. The physical
 cells are found by their LEF class (``CORE SPACER`` and ``CORE WELLTAP``) and left out
@@ -616,6 +634,18 @@ KLayout technology). It fails unless:
 pin moved 5 um along its edge, with the outline 1 um smaller each way, and without the
 M8 obstruction, and passes only when the check passes on the abstract and fails on
 each copy for that fault.
+
+``make views-check`` then reads the six timing models (``scripts/check_view_arcs.py``).
+Every input needs a setup and a hold arc and every output a clock-to-output arc, in
+both modes and at every corner, and ``clk`` needs its clock-tree arcs. The exceptions
+are ``scan_en``, held by case analysis, ``scan_out`` in ``func``, which is 0 there,
+and the ports that the netlist ``mctf.v`` leaves unread or drives from a tie cell (12
+inputs and 16 outputs, the bits that the Interface specification fixes at zero). The
+self-test removes one arc from a copy of three models (setup of ``scan_in[3]`` at SS
+and clock-to-output of ``scan_out[12]`` at FF in ``shift``, clock-to-output of
+``s_pix_tready`` at TT in ``func``) and passes only when the check fails on each. On
+the views of the signed layout written before release 1.0.1, the check fails on each
+``shift`` model with 567 ports without their arcs.
 
 The views and both checks have been run on the routed database of the first layout.
 
@@ -650,6 +680,7 @@ floorplan and scan targets:
 
 * signals end at M7 and power straps are on M8 and M9, in the settings and in the
   database's supply wires and block pins;
+* the die and the core are those of the released outline (see Floorplan);
 * the outline is near 2:1, the floorplan's utilization is 54% within one point, and a
   placed design stays under 75%;
 * every macro is under its wrapper, mirrored about x, fixed, inside the core, on the
@@ -664,10 +695,11 @@ floorplan and scan targets:
   differ by at most one flip-flop.
 
 ``make check-floorplan-selftest`` damages a passing database in memory, once with a
-macro in ``R0`` and once with a cut chain, and passes only when the check catches both.
+macro in ``R0``, once with a cut chain and once with a die 54 nm wider, and passes only
+when the check catches all three.
 
-``make ci-flow`` runs synthesis, floorplan and global placement, and then the check and
-``signoff run --early`` on ``build/flow/gplace.odb``. It fails on an unconstrained
+``make ci-flow`` runs synthesis, floorplan and global placement, and then the check,
+its self-test and ``signoff run --early`` on ``build/flow/gplace.odb``. It fails on an unconstrained
 endpoint or an SDC name that matches nothing (in every stage), on an illegal or
 misplaced macro or an unconnected supply pin (in the check), and on anything the early
 sign-off run finds.
@@ -695,12 +727,14 @@ place`` places the block again in full.
 Runs so far
 -----------
 
-The flow has been run to the GDS twice on the frozen RTL. The first layout (flow of
-commit e9028c8) is recorded in ``runs/signoff-full.rst``, and the second (flows of
+The flow has been run to the GDS four times on the frozen RTL. The first layout (flow
+of commit e9028c8) is recorded in ``runs/signoff-full.rst``, and the second (flows of
 commits 8dddf93 and 0f34fef, with the ECO stages) in ``runs/layout2.rst``, where every
 sign-off check passes except the DRC rule V1.S.2 and the clock-pin slew at TT. The
-table below is from the development RTL, before the freeze, and is kept for its stage
-times.
+clean build of release 1.0 (commit bfb232f) failed sign-off on one router marker
+(``runs/release-1.0.rst``), and the clean build of commit de214b9, with the second ECO
+round, signed off (``runs/clean-build.rst``). The table below is from the development
+RTL, before the freeze, and is kept for its stage times.
 
 .. table:: Measured figures at placement, development RTL, SS corner, ``func`` mode
 
@@ -728,5 +762,5 @@ The first clock tree, on an earlier placement, gave 243 to 662 ps of insertion d
 and 419 ps of skew before repair, against 350 ps and 80 ps. The clock pins of the root
 gates were reached about 420 ps before the registers that launch their enables, so
 their gating checks failed by up to 378 ps. Setup repair of those checks had not
-finished after 35 minutes and was stopped. The tree is not yet designed to the
-specification.
+finished after 35 minutes and was stopped. The scripted tree described under Clock
+tree replaced it.

@@ -9,9 +9,14 @@ channel's pixel stream partners, with its north edge facing the frame DMA.
 Outline and pins
 ----------------
 
-The die is 302.83 x 154.44 um (46,769 um2). Signal pins are on M4 on the west and east
-edges and on M5 on the north and south edges. M1 to M7 are obstructed over the whole
-outline in the LEF abstract, and M8 and M9 only where the block's grid is.
+The die is 302.454 x 153.900 um (46,548 um2), the ``SIZE`` of the released LEF
+abstract, with its origin at (0, 0). The core, where the rows and the macros are, runs
+from (2.160, 2.160) to (300.294, 151.740) um, which is 298.134 x 149.580 um. Both come
+from the floorplan of the signed layout, and the floorplan check
+(``scripts/check_floorplan.py``) fails on any other die or core. Signal pins are on M4
+on the west and east edges and on M5 on the north and south edges. M1 to M7 are
+obstructed over the whole outline in the LEF abstract, and M8 and M9 only where the
+block's grid is.
 
 .. table:: Pins by edge
 
@@ -129,25 +134,44 @@ The grid ends in M9 straps, each a pin of ``VDD`` or ``VSS``: 0.8 um wide, one V
 one VSS strap every 10.8 um, 5.4 um apart. Narrow M8 straps (0.096 um, 21.6 um apart)
 join the M9 straps between the rails. Feed every M9 strap from the chip's grid.
 
-.. table:: Power and drop at SS (0.63 V), from the workload's activity
+.. table:: Power and drop at SS (0.63 V, 100 C)
 
-   ===========================================  ==================  ========
-   figure                                       value               limit
-   ===========================================  ==================  ========
-   standard cells, full load                    25.69 mW            --
-   standard cells at idle, share of full load   3.50 mW, 13.6%      15%
-   standard cells at half load, share           14.97 mW, 58.2%     60%
-   macros, full load                            5.00 mW             --
-   static drop, VDD                             5.21 mV, 0.83%      3%
-   static drop, VSS                             7.40 mV, 1.17%      3%
-   ===========================================  ==================  ========
+   ==============================================  ===================  ========
+   figure                                          value                limit
+   ==============================================  ===================  ========
+   budget for the grid and supply                  48.49 mW             --
+   typical at full load, cells and macros          30.69 mW             --
+   standard cells, full load                       25.69 mW             --
+   standard cells at idle, share of full load      3.50 mW, 13.6%       15%
+   standard cells at half load, share              14.97 mW, 58.2%      60%
+   static drop, VDD                                5.21 mV, 0.83%       3%
+   static drop, VSS                                7.40 mV, 1.17%       3%
+   ==============================================  ===================  ========
 
-The power figures are from ``make power-shares`` and the drop from sign-off's ``ir``
-check, in the same run. The
-SRAM macros have a typical view only, so their power is an estimate. Sign-off counts
-3 mW for each 256 x 128 macro and 2 mW for each 256 x 64 macro at one access per
-cycle. The drop is the block's own, with every M9 strap held at the supply, so the
-chip's grid adds its drop on top.
+Budget the chip's grid and supply for 48.49 mW a block. This is sign-off's ``power``
+figure, the one at which its ``ir`` check judges the drop. It is the standard cells'
+25.41 mW, the macros' 5.08 mW from their Liberty, and on top of these the
+specification's allowance for the SRAMs, 3 mW for each 256 x 128 macro and 2 mW for
+each 256 x 64 macro at one access per cycle (18.0 mW for the seven). The macros are
+therefore counted twice, once by their activity and once at their full access rate,
+which keeps the figure on the safe side. It is timed at SS only. Dynamic power grows
+with the supply voltage, so expect more at TT and FF, which were not run.
+
+For the typical power of a loaded channel, use 30.69 mW: 25.69 mW of standard cells and
+5.00 mW of macros from their Liberty, from ``make power-shares`` on the bench's
+full-load run. The idle and half-load shares are of the same standard-cell figure.
+
+The two standard-cell figures differ by 0.28 mW (1.1%). Sign-off's ``power`` takes the
+activity of the whole workload run, 93.4 us from reset with the first tiles' ramp and
+the last tiles' drain, and its own extraction of the wires. ``make power-shares``
+takes the steady full-load window, cycles 5,986 to 103,287, after the pipeline has
+filled, and the flow's extraction (``final.spef``). The share of each cause was not
+measured separately.
+
+All figures are from the ``make signoff`` run that signed the layout off (the clean
+build of commit de214b9, ``runs/clean-build.rst``). The SRAM macros have a typical view
+only, so their power is an estimate. The drop is the block's own, with every M9 strap
+held at the supply, so the chip's grid adds its drop on top.
 
 Test
 ----
@@ -159,3 +183,27 @@ mode. The chains invert at every stage, because the scan flip-flop has only an
 inverted output, so a pattern comes out inverted when its chain length is odd.
 ``scan_out`` is 0 while ``scan_en`` is low. Hold ``scan_en`` low in functional mode.
 The macros ignore their enables while ``scan_en`` is high.
+
+Time the scan ports in shift with the ``shift`` timing models (``mctf_shift_*.lib``).
+They give setup and hold for every ``scan_in[i]`` and clock-to-output for every
+``scan_out[i]``, counted from ``clk`` at the block's pin, so the block's insertion
+delay is inside them.
+
+.. table:: Scan ports in the ``shift`` models, worst bit, clock-to-output at 5 fF
+
+   ======  ====================  ===================  ========================
+   corner  ``scan_in`` setup     ``scan_in`` hold     ``scan_out`` from ``clk``
+   ======  ====================  ===================  ========================
+   SS      134.6 ps              67.3 ps              540.0 to 726.5 ps
+   TT      53.4 ps               79.7 ps              398.0 to 541.5 ps
+   FF      5.5 ps                91.0 ps              321.5 to 439.6 ps
+   ======  ====================  ===================  ========================
+
+The figures are read from the models that ``make views`` wrote from the signed layout.
+``scan_en`` has no arc in either mode, because both modes hold it by case analysis.
+Its change between shift and capture reaches 23,956 ``SE`` pins and is not timed in
+either mode. Timed without the case analysis at SS (``make scan-enable-arrival``), the
+last ``SE`` pin sees an edge 2.48 ns after the port. With that pin's setup time and
+the clock uncertainty, a change of ``scan_en`` must come at least 2.6 ns before the
+next clock edge at the block's registers. It may come at the edge itself, because the
+earliest ``SE`` pin then still meets hold by 97 ps.

@@ -168,8 +168,10 @@ moves on together. The interval between moves sets the rate.
                     the tile out, and the new bands go back to the DMA  included
    =======  ======  ==================================================  ==================
 
-BLEND sets the interval, about 2,180 cycles, 50 more than MOTION. The bench's workload
-run measures 475 output pixels per 1,000 cycles against the required 400. The stage starts with W2 already fetched; W1 is requested
+BLEND sets the interval, about 2,180 cycles, 50 more than MOTION. At S = 16 the bench's
+workload run measured 475 output pixels per 1,000 cycles (commit 2941049), and at
+S = 8, the size that is built, 489 in the sign-off of the clean build of de214b9,
+against the required 400. The stage starts with W2 already fetched; W1 is requested
 when the coarse search ends, and W0 when the level-1 refine ends. Each refine starts
 once three rows of its window are stored. A tile whose beats have only partly arrived
 holds INGEST, and so the pipeline, until its last beat; an INGEST stage that has seen
@@ -298,9 +300,10 @@ analysis gate's enable comes from the registered ``s_pix_tvalid`` in the west re
 because a pixel accepted in cycle n must be in the first pipeline register in cycle
 n + 1. Every gate's enable includes a registered copy of ``rst_n``, which keeps the
 gate on while the registers behind it reset. ``rst_n`` itself is kept out of the unit
-gates' enables, because those gates are clocked about 440 ps ahead of the registers and
-``rst_n`` arrives after their setup time. The unit gates take a copy of their own,
-which stays off the buffer tree that carries the other copy to every control register.
+gates' enables, because those gates are clocked about 230 ps ahead of the registers at
+SS (clean build of de214b9) and ``rst_n`` arrives after their setup time. The unit
+gates take a copy of their own, which stays off the buffer tree that carries the other
+copy to every control register.
 The handshake registers of ``m_pix``, ``s_hist`` and ``m_hist`` must drop at the first
 edge that samples ``rst_n`` low while their unit's gate may be off, so they run on the
 free clock and load only in cycles in which that gate is enabled.
@@ -349,16 +352,17 @@ VDD and 7.40 mV (1.17%) on VSS. The flow document gives the grid's layers and wi
 Floorplan
 ---------
 
-The outline is a rectangle near 2:1, sized from the first synthesis at 54% starting
-utilization (cells and macros over core). Data flows west to east: ingest and analysis
-in the west, motion in the centre, blend and synthesis in the east. The macros stand on
-the north edge, mirrored about x so that their address, control and clock pins face the
-logic, with ``u_cur0_y``, ``u_cur0_c``, ``u_cur1`` and ``u_lvl2`` west of the centre and
-``u_hist1``, ``u_hist0_y`` and ``u_hist0_c`` east of it. The centre of the north edge is
-left free for the history link registers, ``hist_rx`` and ``hist_tx``, under the
-history pins. Pixel input pins are on the west edge, pixel output on the east, history
-links on the north and scan on the south. Signals use M1 to M7, and power M8 and M9.
-The figures of the floorplan are in the flow document.
+The outline is a rectangle near 2:1, sized from the synthesized netlist at 54% starting
+utilization (cells and macros over core). The floorplan check holds it at the die that the clean build of
+commit de214b9 signed off, 302.454 x 153.900 um. Data flows west to east: ingest and
+analysis in the west, motion in the centre, blend and synthesis in the east. The macros
+stand on the north edge, mirrored about x so that their address, control and clock pins
+face the logic, with ``u_cur0_y``, ``u_cur0_c``, ``u_cur1`` and ``u_lvl2`` west of the
+centre and ``u_hist1``, ``u_hist0_y`` and ``u_hist0_c`` east of it. The centre of the
+north edge is left free for the history link registers, ``hist_rx`` and ``hist_tx``,
+under the history pins. Pixel input pins are on the west edge, pixel output on the east,
+history links on the north and scan on the south. Signals use M1 to M7, and power M8 and
+M9. The figures of the floorplan are in the flow document.
 
 Size
 ----

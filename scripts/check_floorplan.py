@@ -12,6 +12,12 @@ SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 PHYSICAL_TYPES = {"CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "CORE_ANTENNACELL"}
 
+# Released outline in um, from the LEF abstract of release 1.0.1 (SIZE 302.454 BY 153.900)
+# and the rows of its floorplan. floorplan.tcl still sizes the die from the synthesized
+# cell area, so a netlist change would move the outline and every pin of the abstract.
+RELEASED_DIE = (0.0, 0.0, 302.454, 153.900)
+RELEASED_CORE = (2.160, 2.160, 300.294, 151.740)
+
 
 class Check:
     def __init__(self, quiet=False):
@@ -64,8 +70,20 @@ def check_settings(check, settings):
     check.expect(settings.get("scan_chains") == "16", "16 scan chains set")
 
 
+def box_um(block, box):
+    return tuple(round(um(block, value), 3) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+
+def released_text(box):
+    return f"({box[0]:.3f}, {box[1]:.3f}) - ({box[2]:.3f}, {box[3]:.3f})"
+
+
 def check_outline(check, block, stage):
     die = block.getDieArea()
+    check.expect(box_um(block, die) == RELEASED_DIE, "die equals the released outline",
+                 f"{box_text(block, die)} against {released_text(RELEASED_DIE)}")
+    check.expect(box_um(block, block.getCoreArea()) == RELEASED_CORE, "core equals the released core",
+                 f"{box_text(block, block.getCoreArea())} against {released_text(RELEASED_CORE)}")
     ratio = die.dx() / die.dy()
     check.expect(1.8 <= ratio <= 2.2, "outline near 2:1", f"{um(block, die.dx()):.2f} x {um(block, die.dy()):.2f} um, {ratio:.2f}:1")
 
@@ -383,8 +401,15 @@ def selftest(block, settings, stage):
     caught += any(failure.startswith("chain ") or "every scan flop" in failure for failure in failures)
     scan_input.connect(net)
 
-    if caught == 2:
-        print("check_floorplan: selftest PASS, both faults caught")
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 54, die.yMax()))
+    failures = run_checks(block, settings, stage, quiet=True)
+    print(f"check_floorplan: selftest, die 54 nm wider: {failures[:2]}")
+    caught += any(failure.startswith("die equals the released outline") for failure in failures)
+    block.setDieArea(die)
+
+    if caught == 3:
+        print("check_floorplan: selftest PASS, all three faults caught")
         return 0
     print("check_floorplan: selftest FAIL, a fault went unnoticed")
     return 1

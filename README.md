@@ -32,8 +32,13 @@ same build with `--record` gave the same figures line and wrote it to
 `runs/signoff.csv`. Commit de214b9 differs from
 release 1.0 (commit bfb232f, tag `v1.0`, `runs/release-1.0.rst`), whose sign-off failed
 on one router marker, by the second ECO round, which cleared that marker, and by
-proofs and documents; the RTL is frozen at commit 407dbeb. Later commits change only
-the documents and records.
+proofs and documents; the RTL is frozen at commit 407dbeb.
+
+Release 1.0.1 releases that layout. It changes no RTL, no constraint and no layout
+stage. It gives the `shift` timing models their scan-port arcs, adds a check of every
+timing model's arcs to `make views-check`, holds the floorplan to the released die and
+core, and corrects the documents, among them the outline and the power figures in
+`doc/integration.rst`.
 
 | target | required | measured (clean build of de214b9) | run |
 |---|---|---|---|
@@ -42,7 +47,7 @@ the documents and records.
 | coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110, both proved equivalent by `make formal` (`runs/mutants-survivors.rst`) | sign-off `mutants` |
 | cells | about 110,000 at SAD_ELEMS = 8 | 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | sign-off `size` |
-| outline | near 2:1, die 46,200 to 47,300 um2 | die 302.45 x 153.90 um (46,548 um2), core 298.13 x 149.58 um | sign-off `goals` |
+| outline | near 2:1, die 46,200 to 47,300 um2 | die 302.454 x 153.900 um (46,548 um2), the LEF's `SIZE`; core 298.134 x 149.580 um | sign-off `goals`, `views/mctf.lef` |
 | utilization | 54% at floorplan | 54.0% at floorplan, 56.8% routed | `make measure` |
 | setup, every mode and corner | met | +16.7 ps (SS, `func`), TT +157.3 ps, FF +217.3 ps | sign-off `slack` |
 | hold, every mode and corner | met | +6.4 ps (FF), SS +23.7 ps, TT +15.3 ps | sign-off `slack` |
@@ -58,13 +63,13 @@ the documents and records.
 | static IR drop | 3% per rail | VDD 0.83% (5.21 mV), VSS 1.17% (7.40 mV) | sign-off `ir` |
 | SLVT share | at most 35% of cells | 1.86% (2,081 of 111,828) | `make measure` |
 | flip-flops behind clock gates | at least 92% | 99.37% (23,050 of 23,195) | `make measure` |
-| standard-cell power at full load | reported | 25.69 mW at SS; macros 5.00 mW; sign-off power 48.49 mW | `make power-shares`, sign-off `power` |
+| power at full load, SS | reported | typical 30.69 mW (cells 25.69, macros 5.00); budget 48.49 mW (cells 25.41, macros 5.08 and the specification's 18.0 mW allowance) | `make power-shares`; sign-off `power` |
 | idle power | at most 15% of full load | 13.6% (3.50 mW) | `make power-shares` |
 | half-load power | at most 60% of full load | 58.2% (14.97 mW) | `make power-shares` |
 | scan flush | every chain shifts | 16 chains, 23,195 flip-flops, 0 mismatches | `make scan-flush` |
 | control outputs after reset | never unknown | none unknown in 7,204 cycles, on the RTL and the netlist | `make xcheck` |
 | netlist checks | pass | size, structure, equiv, rtl, crossings and gatesim (16 of 16) pass | sign-off |
-| hand-off views | LEF true to the GDS | pass | `make views-check` |
+| hand-off views | LEF true to the GDS, every timed port with its arcs | LEF pass; the arc check, new in release 1.0.1, fails on this build's `shift` models (567 ports without arcs) | `make views-check` |
 
 ## What is closed and what is open
 
@@ -76,7 +81,7 @@ constraints for both modes; the flow from synthesis to the GDS, with the ECO sta
 wires, the whole design routed again) and the hand-off views (`make views`: GDS, LEF,
 Liberty for SS, TT and FF in both modes each from a session of its own, netlists with
 and without the physical cells, SPEF and the SDC of each mode), with a check of the
-LEF against the GDS (`make views-check`); the clock tree built by script; the power
+LEF against the GDS and of every timing model's arcs (`make views-check`); the clock tree built by script; the power
 grid sized from the drop budget; the chains ordered by clock arrival; `make signoff`
 from a clean checkout as one command; the project's own measurement scripts, each with
 a self-test that shows it failing on a bad input. DRC rule V1.S.2, the TT clock-pin
@@ -88,16 +93,40 @@ registers beside it and routes again; sign-off of the clean build of de214b9 pas
 with no marker, and a second draw of DRC windows (`--seed 2`) on its final database
 passed too (`runs/clean-build.rst`).
 
-Open (`signoff/pending` holds the mutant survivors and the shift-mode views):
+Open: nothing is in `signoff/pending`. The shift-mode timing models, which held no
+arc for `scan_in` or `scan_out` up to release 1.0, give setup and hold for every
+`scan_in[i]` and clock-to-output for every `scan_out[i]` at SS, TT and FF from release
+1.0.1 (`doc/flow.rst`, Hand-off views).
 
-* Shift-mode Liberty views: they hold no arc for `scan_in` or `scan_out` (`doc/flow.rst`).
-* A weakness, not a miss: skew at SS is 74.0 ps against 80 ps. The split clock leaves'
-  registers are clocked a few ps earlier than the rest (68.8 ps before the split, on
-  the previous layout).
-* Two mutants survive sign-off's `mutants` check, whose own proof of each runs out of
-  time. `make formal` proves both equivalent to the design on every reachable state;
-  the step from the free-running to the gated blend clock and the top level's wiring
-  rest on reading (`runs/mutants-survivors.rst`).
+Weaknesses, not misses:
+
+* `scan_en` is timed in no mode. Both modes hold it by case analysis, so the
+  transition between shift and capture at the 23,195 flip-flops' and 761 clock gates'
+  `SE` pins is checked nowhere. Timing it needs a `shift` constraint set without the
+  case analysis, which is an input of every layout stage and rebuilds the layout, so
+  it is not part of release 1.0.1. With the `shift` mode's 10 ns period and 2,000 ps
+  port budget, the edge must reach every `SE` pin within 7.85 ns of its launch at the
+  port at SS (after 27 ps of uncertainty and the pin's 91 ps setup). On the signed
+  layout the last pin sees it 2.48 ns after the port, at the end of a chain of 38
+  buffers that the flow's repair built on the net (`make scan-enable-arrival`, which
+  times the signed database without the case analysis).
+* The floorplan script still sizes the outline from the synthesized cell area, so a
+  netlist change would move the die and every pin. The floorplan check holds the
+  released die and core, and fails on any other (`scripts/check_floorplan.py`).
+* Skew at SS is 74.0 ps against 80 ps. The split clock leaves' registers are clocked a
+  few ps earlier than the rest (68.8 ps before the split, on the previous layout).
+* Sign-off's mutants check counts survivors 18 (u_arb_lvl2.read_access bit 3) and 110
+  (chroma writer finished term), since its own proof of each runs out of time; make
+  formal proves both equivalent on every reachable state, but the step from the
+  free-running to the gated blend clock and the top-level wiring rest on reading
+  (runs/mutants-survivors.rst).
+* The design review's finding R1 asks for a pass-length assertion in the bench, and
+  the bench has none. The rate that R1 protects is measured at S = 8, 16 and 24.
+* Comments in the stage scripts that the signed build contradicts, such as the
+  router's memory in `flow/route.tcl` and the note in `flow/load.tcl` that sign-off
+  times `scan_en` at the shift period, are unchanged in this release. The stages are
+  rebuilt when the content of their scripts changes, comments included, so correcting
+  them would rebuild the whole layout.
 
 ## RTL freeze
 
@@ -106,8 +135,9 @@ unit clock-gate enables. From here on an RTL change needs a reason from a report
 review or a failing test, named in its commit message. At the freeze the outline was a
 die of 302.83 x 154.44 um (46,769 um2). The floorplan sizes the core from the
 synthesized cell area, and the synthesis of commit 9ae9077 is slightly smaller, so the
-die is now 302.45 x 153.90 um (46,548 um2), inside the specification's range of 46,200
-to 47,300 um2.
+released die is 302.454 x 153.900 um (46,548 um2), inside the specification's range of
+46,200 to 47,300 um2. That is the `SIZE` of the released LEF abstract, and the
+floorplan check holds every later floorplan to it.
 
 ## Running it
 
