@@ -55,13 +55,13 @@ $(B)/lib/.unpacked-typical:
 	done
 	@touch $@
 
-# Rebuild a stage only when the content of its inputs or its settings change
+# Rebuild a stage only when the content of its inputs or its settings change, comment
+# lines of scripts and constraints left aside
 QUICK_PLACE ?= 0
 export QUICK_PLACE
 define fingerprint
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE %/.unpacked,$^); echo "$(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+	@flow/fingerprint.sh $@ "$(1)" $(filter-out FORCE %/.unpacked,$^)
 endef
 
 # The flow's copies of the cell LEFs, with the clock gates' CLK pins on M2 only

@@ -13,7 +13,11 @@ Running the flow
 
 Every target rebuilds only what changed. A stage runs again when the content of one of
 its inputs (scripts, settings, constraints, RTL or the previous stage's output)
-changes, not when a file is merely touched.
+changes, not when a file is merely touched. ``flow/fingerprint.sh`` hashes the Tcl
+scripts, the SDC files and the Python scripts without their comment lines, so a
+corrected comment rebuilds nothing, and every other input whole. A build folder whose
+fingerprints were written by the flow before release 1.0.1, which hashed whole files,
+is taken over as long as every input is still byte for byte the same.
 
 .. table:: Make targets
 
