@@ -5,9 +5,9 @@ set design mctf
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set func_sdc constraints/mctf_func.sdc
 
-# Threads: the detailed router uses eight. Elsewhere the resizer makes many small timing
-# updates, and OpenSTA's threaded search ran them about three times slower on eight
-# threads than on one on a shared machine, so those stages use one.
+# Threads: the detailed router and the pin access use eight. Elsewhere the resizer makes
+# many small timing updates, and OpenSTA's threaded search ran them about three times
+# slower on eight threads than on one on a shared machine, so those stages use one.
 set thread_count 8
 set timing_thread_count 1
 
@@ -106,8 +106,8 @@ set repair_flavours {L SL}
 set place_density 0.62
 set timing_driven_overflow {30}
 
-# CI places without the timing-driven pass and the design repair, which take most of an
-# hour at this size. Its database serves the checks, not the flow.
+# CI places without the timing-driven pass and the design repair, which take about half
+# an hour at this size. Its database serves the checks, not the flow.
 set quick_place [expr {[info exists ::env(QUICK_PLACE)] ? $::env(QUICK_PLACE) : 0}]
 set setup_margin 0
 set hold_margin 10

@@ -1,7 +1,8 @@
 # mctf engineering change on the routed database
 # Repairs slew, setup and hold on extracted parasitics, and removes the wires of the nets
-# that the repair touched, so that the eco_route stage routes them again. Cells that the
-# repair did not touch stay where they are.
+# that the repair touched. The eco_route stage then removes every other signal wire too
+# and routes the whole design again. Cells that the repair did not touch stay where
+# they are.
 source flow/load.tcl
 
 # A round reads a routed stage and its router's marker report: the first round the

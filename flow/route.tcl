@@ -2,7 +2,8 @@
 source flow/load.tcl
 
 # Read the database alone
-# The router needs about 43 GB here, so the session loads no Liberty and no timing data.
+# The router peaks at about 18 GB here (18.1 GB, and 18.4 GB in the ECO routes, in the
+# clean build of de214b9), so the session loads no Liberty and no timing data.
 read_db $build_dir/groute.odb
 
 # Route in detail

@@ -122,11 +122,13 @@ Weaknesses, not misses:
   (runs/mutants-survivors.rst).
 * The design review's finding R1 asks for a pass-length assertion in the bench, and
   the bench has none. The rate that R1 protects is measured at S = 8, 16 and 24.
-* Comments in the stage scripts that the signed build contradicts, such as the
+* Comments in the stage scripts that the signed build contradicted, such as the
   router's memory in `flow/route.tcl` and the note in `flow/load.tcl` that sign-off
-  times `scan_en` at the shift period, are unchanged in this release. The stages are
-  rebuilt when the content of their scripts changes, comments included, so correcting
-  them would rebuild the whole layout.
+  times `scan_en` at the shift period, were left as they were in the release commit,
+  because the stage fingerprints then hashed whole files and correcting them would
+  have rebuilt the layout. The commits after the release leave comment lines out of
+  the fingerprints (`flow/fingerprint.sh`) and correct those comments. No
+  `make signoff` has been run on them yet.
 
 ## RTL freeze
 
