@@ -651,7 +651,29 @@ and clock-to-output of ``scan_out[12]`` at FF in ``shift``, clock-to-output of
 the views of the signed layout written before release 1.0.1, the check fails on each
 ``shift`` model with 567 ports without their arcs.
 
-The views and both checks have been run on the routed database of the first layout.
+The views of release 1.0.1 were written by its ``make signoff`` run from the signed
+layout (``runs/release-1.0.1.rst``).
+
+.. table:: Views of release 1.0.1
+
+   ======================================  ==============================================
+   item                                    value
+   ======================================  ==============================================
+   ``make views``, six sessions            15 minutes, the last 6 beside a CI run
+   ``func`` models                         305 inputs with setup and hold, 284 outputs
+                                           with clock-to-output arcs, equal byte for
+                                           byte to those written before the change
+   ``shift`` models                        305 inputs with setup and hold (16 of them
+                                           ``scan_in``), 300 outputs with
+                                           clock-to-output arcs (16 of them
+                                           ``scan_out``)
+   ``mctf.lef``                            635 signal pins on M4 and M5, 27 ``VDD`` and
+                                           28 ``VSS`` shapes on M9
+   obstructed share of the outline         M1 to M7 100%, M8 5.2%, M9 14.1%
+   ``make views-check``                    PASS: abstract 135 s, arcs of the six models
+   ======================================  ==============================================
+
+The views and both checks were first run on the routed database of the first layout.
 
 .. table:: Views of the first layout
 

@@ -74,9 +74,10 @@ latency inside their arcs.
    FF      179.1 to 233.6 ps    199.5 ps    54.5 ps
    ======  ===================  ==========  ==========
 
-The figures are from ``make measure`` in the ``make signoff`` run that signed the block
-off (a clean build of commit de214b9, ``runs/clean-build.rst``). The macros' clock pins are among the
-sinks, and their timing view is typical only, so paths through them are estimates.
+The figures are from ``make measure`` in the ``make signoff`` run of release 1.0.1
+(``runs/release-1.0.1.rst``), the same as in the clean build of de214b9 that first
+signed the layout off. The macros' clock pins are among the sinks, and their timing
+view is typical only, so paths through them are estimates.
 
 ``rst_n`` is synchronous to ``clk`` and comes from the chip's reset controller with an
 input budget like any other port. It resets the whole block (there is one clock domain).
@@ -168,8 +169,8 @@ takes the steady full-load window, cycles 5,986 to 103,287, after the pipeline h
 filled, and the flow's extraction (``final.spef``). The share of each cause was not
 measured separately.
 
-All figures are from the ``make signoff`` run that signed the layout off (the clean
-build of commit de214b9, ``runs/clean-build.rst``). The SRAM macros have a typical view
+All figures are from the ``make signoff`` run of release 1.0.1, and equal those of the
+clean build of de214b9. The SRAM macros have a typical view
 only, so their power is an estimate. The drop is the block's own, with every M9 strap
 held at the supply, so the chip's grid adds its drop on top.
 
@@ -199,7 +200,8 @@ delay is inside them.
    FF      5.5 ps                91.0 ps              321.5 to 439.6 ps
    ======  ====================  ===================  ========================
 
-The figures are read from the models that ``make views`` wrote from the signed layout.
+The figures are read from the models that ``make views`` wrote in the ``make signoff``
+run of release 1.0.1.
 ``scan_en`` has no arc in either mode, because both modes hold it by case analysis.
 Its change between shift and capture reaches 23,956 ``SE`` pins and is not timed in
 either mode. Timed without the case analysis at SS (``make scan-enable-arrival``), the

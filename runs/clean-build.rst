@@ -49,8 +49,9 @@ Stages
                         peak 18.1 GB on eight threads
    eco         13 min   95,879 cells to RVT, 86,546 stay; 12 clock leaves split;    6 min, same
                         24 hold buffers; 0 markers read; +12.5 / +6.4 ps
-   eco_route   120 min  twelve passes: 28,132, 2,986, 2,000, 93, 10, 10, then 1     46 min, same
-                        in each of the last six; the marker below
+   eco_route   120 min  eleven passes (the router skipped its tenth): 28,132,       46 min, same
+                        2,986, 2,000, 93, 10, 10, then 1 in each of the last
+                        five; the marker below
    eco2        7 min    +16.9 / +3.7 ps read; 3,642 more cells stay RVT; one more   (none)
                         leaf split; 3 hold buffers; 2 registers moved from the
                         marker; 13 cells and 29 nets changed; +16.9 / +6.9 ps

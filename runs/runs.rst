@@ -67,13 +67,19 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    de214b9  8          clean build, ``make signoff``   groute     +8.4      0         +9.8   --      --          488 hold buffers, as release; 35 min
    de214b9  8          clean build, ``make signoff``   route      --        --        --     0       --          seven passes, as release; 107 min, 18.1 GB
    de214b9  8          clean build, ``make signoff``   eco        +12.5     0         +6.4   --      --          as release
-   de214b9  8          clean build, ``make signoff``   eco_route  --        --        --     1       --          twelve passes, as release; 120 min; marker as release
+   de214b9  8          clean build, ``make signoff``   eco_route  --        --        --     1       --          eleven passes; 120 min; marker as release
    de214b9  8          clean build, second round       eco        +16.9     0         +6.9   --      --          2 registers moved from the marker; 7 min, after a restart
    de214b9  8          clean build, second round       eco_route  --        --        --     0       --          seven passes, as the trial; 101 min, 18.4 GB
    de214b9  8          clean build, ``make signoff``   final      +12.7     0         +3.9   0       --          flow extraction, both corners; 12 min
    de214b9  8          clean build, ``make signoff``   sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 29 passed; own steps pass; 59 min
    de214b9  8          ``--only drc --seed 2``         sign-off   --        --        --     --      --          drc passed on the clean build's final database; 1665 s
    de214b9  8          clean build, ``--record``       sign-off   +16.7     0         +6.4   0       --          same figures; ``runs/signoff.csv`` written; 58 min
+   96e4b80  8          release, ``make signoff``       views      --        --        --     --      --          stages kept; shift models with scan-port arcs; 15 min
+   96e4b80  8          release, ``make signoff``       sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 29 passed; own steps pass; 79 min; ``release-1.0.1.rst``
+   96e4b80  8          release, ``--release``          sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 29 passed, release bars; same figures; 64 min
+   b6fe7f0  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 7 passed, 0 failed; 30 min beside the release run
+   b6fe7f0  8          ``make signoff``                sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 29 passed; 3 own steps lacked final.v
+   b6fe7f0  8          3 own steps again               sign-off   --        --        --     --      --          with final.v: scan-flush, xcheck, power-shares pass
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -107,3 +113,5 @@ Records:
 * ``eco-vt.rst``: the causes of the V1.S.2 markers, the TT clock-pin slew and the idle
   power share, the changes of commit bfb232f, and their ECO part tried on the second
   layout's routed database.
+* ``release-1.0.1.rst``: the release of the signed layout, the shift-mode timing models,
+  the worst paths and the fingerprints that leave comments out.

@@ -19,28 +19,33 @@ Pixels enter on the west edge and leave on the east, the history links are on th
 north edge, and clock, reset and scan are on the south. The clock nets are drawn in
 `runs/clock-nets.png`.
 
-The block is **signed off**. One `make signoff` in a clean clone of commit de214b9
-with an empty `build/` built every stage from synthesis on, the ECO stages and the
-second ECO round included, wrote the hand-off views, ran the full
-`signoff run signoff/mctf.toml -j 8` and the project's own steps, and ended
-`SIGNOFF PASS mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
-with every own step passing (`runs/clean-build.rst`). The run took about nine hours on
-a 15-core machine; it was stopped once, in the second round's ECO stage, and the same
-command in the same clone and build folder took it up again from that stage, keeping
-every stage before it. The figures below are that run's. A second sign-off run on the
-same build with `--record` gave the same figures line and wrote it to
-`runs/signoff.csv`. Commit de214b9 differs from
-release 1.0 (commit bfb232f, tag `v1.0`, `runs/release-1.0.rst`), whose sign-off failed
-on one router marker, by the second ECO round, which cleared that marker, and by
-proofs and documents; the RTL is frozen at commit 407dbeb.
+The block is **signed off**, and release 1.0.1 is commit 96e4b80, tagged `v1.0.1`
+(`runs/release-1.0.1.rst`). A clean clone of that commit, with `build/` linked to a copy
+of the build folder of the clean build of de214b9, ran `make signoff`: every stage
+fingerprint matched, so every layout stage was kept, and the run wrote the hand-off
+views, ran `signoff run signoff/mctf.toml -j 8` beside the project's own steps, and
+ended `SIGNOFF PASS mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, with all six own steps passing, in 79 minutes. `signoff run --release` on the
+same build ended `SIGNOFF PASS` as well, with the same figures. The figures below are those runs'.
 
-Release 1.0.1 releases that layout. It changes no RTL, no constraint and no layout
-stage. It gives the `shift` timing models their scan-port arcs, adds a check of every
-timing model's arcs to `make views-check`, holds the floorplan to the released die and
-core, and corrects the documents, among them the outline and the power figures in
-`doc/integration.rst`.
+The layout is that of the clean build of de214b9, in which one `make signoff` with an
+empty `build/` built every stage from synthesis on, both ECO rounds included, and
+signed off with the same figures (`runs/clean-build.rst`); it took about nine hours on
+a 15-core machine, over two sessions. Release 1.0 (commit bfb232f, tag `v1.0`,
+`runs/release-1.0.rst`) failed sign-off on one router marker, which the second ECO
+round cleared. The RTL is frozen at commit 407dbeb. Release 1.0.1 changes no RTL, no
+constraint and no layout stage. It gives the `shift` timing models their scan-port
+arcs, adds a check of every timing model's arcs to `make views-check`, holds the
+floorplan to the released die and core, and corrects the documents, among them the
+outline and the power figures in `doc/integration.rst`. The two commits after it leave
+comment lines out of the stage fingerprints and correct the flow's comments; they
+change no command of any stage. On a copy of the signed build's stage databases, `make
+signoff` at b6fe7f0 ran no stage and ended `SIGNOFF PASS mctf: 29 passed` with the
+same figures; three of its own steps (`scan-flush`, `power-shares`, `xcheck`) failed
+there, since that copy lacked the final netlist `build/flow/final.v`, and passed when
+run again with the netlist copied in (`runs/release-1.0.1.rst`).
 
-| target | required | measured (clean build of de214b9) | run |
+| target | required | measured (release 1.0.1, commit 96e4b80) | run |
 |---|---|---|---|
 | rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (commit 2941049) | sign-off `goals`; `scripts/rate_check.sh` |
 | bench against the model | every run passes | 8 of 8 runs | sign-off `bench` |
@@ -58,7 +63,7 @@ core, and corrects the documents, among them the outline and the power figures i
 | clock-pin slew | at most 60 ps | 45.0 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
 | port registers near the mean arrival | within 44.5 ps | 35.1 ps at SS, 27.0 ps at TT, 21.2 ps at FF | sign-off `clocks` |
 | routing | no marker | 0 markers, 0 opens, 0 shorts | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 0 in 100 of 496 windows; 0 in another 100 with `--seed 2` | sign-off `drc` |
+| DRC | no rule beyond a stock block's | 0 in 100 of 496 windows; 0 in another 100 with `--seed 2` on the same GDS (clean build of de214b9) | sign-off `drc` |
 | LVS | clean | clean (7 of 7 items) | sign-off `lvs` |
 | static IR drop | 3% per rail | VDD 0.83% (5.21 mV), VSS 1.17% (7.40 mV) | sign-off `ir` |
 | SLVT share | at most 35% of cells | 1.86% (2,081 of 111,828) | `make measure` |
@@ -69,7 +74,7 @@ core, and corrects the documents, among them the outline and the power figures i
 | scan flush | every chain shifts | 16 chains, 23,195 flip-flops, 0 mismatches | `make scan-flush` |
 | control outputs after reset | never unknown | none unknown in 7,204 cycles, on the RTL and the netlist | `make xcheck` |
 | netlist checks | pass | size, structure, equiv, rtl, crossings and gatesim (16 of 16) pass | sign-off |
-| hand-off views | LEF true to the GDS, every timed port with its arcs | LEF pass; the arc check, new in release 1.0.1, fails on this build's `shift` models (567 ports without arcs) | `make views-check` |
+| hand-off views | LEF true to the GDS, every timed port with its arcs | pass; 590 ports with their arcs in each `func` model, 606 in each `shift` model | `make views-check` |
 
 ## What is closed and what is open
 
@@ -124,11 +129,11 @@ Weaknesses, not misses:
   the bench has none. The rate that R1 protects is measured at S = 8, 16 and 24.
 * Comments in the stage scripts that the signed build contradicted, such as the
   router's memory in `flow/route.tcl` and the note in `flow/load.tcl` that sign-off
-  times `scan_en` at the shift period, were left as they were in the release commit,
+  times `scan_en` at the shift period, stand uncorrected in the release commit,
   because the stage fingerprints then hashed whole files and correcting them would
   have rebuilt the layout. The commits after the release leave comment lines out of
-  the fingerprints (`flow/fingerprint.sh`) and correct those comments. No
-  `make signoff` has been run on them yet.
+  the fingerprints (`flow/fingerprint.sh`) and correct those comments; `make signoff`
+  at b6fe7f0 kept every stage (see above).
 
 ## RTL freeze
 
@@ -153,8 +158,8 @@ The test command, which CI runs:
 
 It runs the model's tests, `signoff run signoff/mctf.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement (without the
-timing-driven pass) with the floorplan check and `signoff run --early` on the placed
-database, the proofs about the two mutant survivors (`make formal`) and their
+timing-driven pass) with the floorplan check, its self-test and `signoff run --early`
+on the placed database, the proofs about the two mutant survivors (`make formal`) and their
 self-test, and the four-state check of the RTL with its self-test. It ends with a line
 `test: N passed, N failed`.
 
@@ -172,8 +177,10 @@ the sign-off command and beside it the project's own steps (`make measure`,
 each; only `SIGNOFF PASS` counts as a pass. It took 3 h 45 min for release 1.0 and about
 nine hours for the signed build on a slower 15-core machine (`runs/clean-build.rst`);
 each stage keeps its database, and the command started again takes the build up from
-the first stage whose inputs changed. Each own step has a `-selftest` target
-that shows it failing on a bad input. `make formal` runs the proofs about the mutant
+the first stage whose inputs changed, comment lines of scripts and constraints left
+aside. Each own step has a `-selftest` target that shows it failing on a bad input.
+`make paths` splits the worst paths of a sign-off run into clock, cell and wire shares,
+and `make scan-enable-arrival` times the `scan_en` fanout, which neither mode does. `make formal` runs the proofs about the mutant
 survivors with SymbiYosys and Yices (about 2.5 minutes), and `make formal-selftest`
 shows each of them failing on a bad input (`runs/mutants-survivors.rst`). `build/` is
 a work folder and is never committed.
