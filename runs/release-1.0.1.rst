@@ -228,6 +228,58 @@ again with ``make``, passed: the flush, no unknown control output, and the power
 A CI rehearsal of b6fe7f0 (``.ci/run`` in a clean clone, with an empty ``HOME``) ended
 ``test: 7 passed, 0 failed`` in 30 minutes, beside the release run.
 
+Clean build of 7c819e0
+----------------------
+
+The build folders of the runs above were on a machine that has since been replaced,
+and did not carry over. On its successor (15 cores), a clean clone of 7c819e0, the
+commit that adds this record, with ``build/`` linked to an empty folder, ran
+``make signoff`` once, from 09:43 to 13:20 UTC (3 h 37 min). Every stage was built,
+from synthesis on. Each stage's figures equal those of the clean build of de214b9
+(``clean-build.rst``):
+
+.. table:: Stages of the clean build of 7c819e0
+
+   ===========  ============  ===========================================================
+   stage        ended (UTC)   figures
+   ===========  ============  ===========================================================
+   synth        09:45         108,448 cells
+   gplace       10:04
+   cts          10:12         setup +0.4 ps, hold +10.0 ps
+   groute       10:28         setup +8.4 ps, hold +9.8 ps
+   route        11:09         seven passes: 28,200, 2,770, 1,913, 70, 10, 10, 0 markers
+   eco          11:15         setup +12.5 ps, hold +6.4 ps
+   eco_route    11:55         eleven counts: 28,132, 2,986, 2,000, 93, 10, 10, then 1
+                              five times, the marker at (199.396, 59.924) um
+   eco2         12:00         the two registers beside the marker moved 0.54 um;
+                              setup +16.9 ps, hold +6.9 ps
+   eco_route2   12:37         seven passes: 27,911, 2,850, 1,924, 62, 10, 10, 0 markers;
+                              router peak 18.4 GB
+   final        12:43         setup +12.7 ps, hold +3.9 ps (flow extraction)
+   views        12:49         six sessions; LEF ``SIZE 302.454 BY 153.9``
+   ===========  ============  ===========================================================
+
+The run ended::
+
+   SIGNOFF PASS mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: pass (SIGNOFF PASS mctf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults, build/signoff-steps/signoff.log)
+   measure: pass (build/signoff-steps/measure.log)
+   scan-flush: pass (build/signoff-steps/scan-flush.log)
+   power-shares: pass (build/signoff-steps/power-shares.log)
+   xcheck: pass (build/signoff-steps/xcheck.log)
+   views-check: pass (build/signoff-steps/views-check.log)
+   signoff: 0 of 6 steps failed
+
+Its figures line equals that of the release run, and ``record`` passed 17 of 17
+against ``runs/signoff.csv``. ``make measure`` gave skew 74.0, 61.6 and 54.5 ps at SS,
+TT and FF, an SLVT share of 1.86% and 99.37% of the flip-flops behind clock gates;
+``make power-shares`` gave 25.692 mW at full load, idle 13.6% and half load 58.2%;
+the flush passed on 16 chains and 23,195 flip-flops; ``check_view_arcs`` found 606
+ports with their arcs in each ``shift`` model. ``signoff run --release`` was not run on
+this build. A CI rehearsal of 7c819e0 (``.ci/run`` in a clean clone, with an empty
+``HOME``) ended ``test: 7 passed, 0 failed`` in 14 minutes, from 09:43 UTC, beside the
+build.
+
 Still open
 ----------
 

@@ -80,6 +80,12 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    b6fe7f0  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 7 passed, 0 failed; 30 min beside the release run
    b6fe7f0  8          ``make signoff``                sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 29 passed; 3 own steps lacked final.v
    b6fe7f0  8          3 own steps again               sign-off   --        --        --     --      --          with final.v: scan-flush, xcheck, power-shares pass
+   7c819e0  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 7 passed, 0 failed; 14 min beside the build
+   7c819e0  8          clean build, ``make signoff``   route      --        --        --     0       --          empty ``build/``; seven passes, as de214b9's; 41 min
+   7c819e0  8          clean build, ``make signoff``   eco_route  --        --        --     1       --          eleven counts, marker as before; 40 min
+   7c819e0  8          clean build, second round       eco_route  --        --        --     0       --          seven passes, as before; 37 min, 18.4 GB
+   7c819e0  8          clean build, ``make signoff``   final      +12.7     0         +3.9   0       --          flow extraction, both corners
+   7c819e0  8          clean build, ``make signoff``   sign-off   +16.7     0         +6.4   0       --          SIGNOFF PASS: 29 passed; own steps pass; 3 h 37 min in all
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for

@@ -43,7 +43,12 @@ change no command of any stage. On a copy of the signed build's stage databases,
 signoff` at b6fe7f0 ran no stage and ended `SIGNOFF PASS mctf: 29 passed` with the
 same figures; three of its own steps (`scan-flush`, `power-shares`, `xcheck`) failed
 there, since that copy lacked the final netlist `build/flow/final.v`, and passed when
-run again with the netlist copied in (`runs/release-1.0.1.rst`).
+run again with the netlist copied in (`runs/release-1.0.1.rst`). Commit 7c819e0, which adds
+the release record, was then built from an empty `build/` by one `make signoff`:
+every stage was built again, with the clean build of de214b9's figures at each stage,
+and the run ended `SIGNOFF PASS mctf: 29 passed` with all six own steps passing and
+the table's figures, in 3 h 37 min on a 15-core machine (`runs/release-1.0.1.rst`,
+Clean build of 7c819e0).
 
 | target | required | measured (release 1.0.1, commit 96e4b80) | run |
 |---|---|---|---|
