@@ -20,7 +20,7 @@ if {[file isfile $no_access_file]} {
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      utl::error FLW 23 "net $name of $no_access_file not found"
+      utl::error FLW 61 "net $name of $no_access_file not found"
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -55,7 +55,7 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $unguided] > 0} {
-  utl::error FLW 21 "[llength $unguided] nets without wires have no guides, for example [lindex $unguided 0]"
+  utl::error FLW 62 "[llength $unguided] nets without wires have no guides, for example [lindex $unguided 0]"
 }
 puts "eco_route: $to_route nets to route, $kept nets keep their wires"
 
@@ -78,13 +78,13 @@ if {$failed} {
     }
   }
   if {[llength $nets] == 0} {
-    utl::error FLW 24 "detailed route failed: $message"
+    utl::error FLW 63 "detailed route failed: $message"
   }
   set nets [lsort -unique $nets]
   set sink [open $no_access_file a]
   puts $sink [join $nets "\n"]
   close $sink
-  utl::error FLW 25 "pins without access point on [llength $nets] nets, listed in $no_access_file for the next run"
+  utl::error FLW 64 "pins without access point on [llength $nets] nets, listed in $no_access_file for the next run"
 }
 
 # Require a wire on every net with two pins or more, and count the kept wires that changed
@@ -109,7 +109,7 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $changed of $kept kept wires changed length or size"
 if {$open_nets > 0} {
-  utl::error FLW 22 "$open_nets nets have no wire after the route"
+  utl::error FLW 65 "$open_nets nets have no wire after the route"
 }
 check_antennas
 

@@ -12,11 +12,11 @@ set group_area 0
 foreach {cell count} $spare_group {
   set master [$db findMaster ${cell}_ASAP7_75t_$primary_flavour]
   if {$master eq "NULL"} {
-    utl::error FLW 20 "spare cells: no master ${cell}_ASAP7_75t_$primary_flavour"
+    utl::error FLW 50 "spare cells: no master ${cell}_ASAP7_75t_$primary_flavour"
   }
   foreach pattern $dont_use_after_swap {
     if {[string match $pattern [$master getName]]} {
-      utl::error FLW 21 "spare cells: [$master getName] is barred by $pattern"
+      utl::error FLW 51 "spare cells: [$master getName] is barred by $pattern"
     }
   }
   lappend spare_masters $master $count

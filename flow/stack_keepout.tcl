@@ -34,7 +34,7 @@ foreach via [[ord::get_db_tech] getVias] {
   }
 }
 if {$landing_half == 0} {
-  utl::error FLW 41 "stack_keepout: no default M2-M3 via"
+  utl::error FLW 45 "stack_keepout: no default M2-M3 via"
 }
 set landing_reach [expr {$keepout_spacing + $landing_half}]
 

@@ -217,4 +217,3 @@ Still open
 * The comparison of the 1.1 LEF and ``func`` Liberty with those of 1.0.1.
 * No detailed route has run with the end strips; their cost in router passes is not
   known.
-* The flow's error codes FLW 20 to 23 are used by more than one script.

@@ -9,7 +9,7 @@ source flow/load.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set kind [expr {[info exists ::env(PICTURE_KIND)] ? $::env(PICTURE_KIND) : "units"}]
 if {$kind ni {units clock}} {
-  utl::error FLW 20 "PICTURE_KIND must be units or clock, not $kind"
+  utl::error FLW 70 "PICTURE_KIND must be units or clock, not $kind"
 }
 set default_picture [dict get {units doc/layout.png clock runs/clock-nets.png} $kind]
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : $default_picture}]

@@ -44,7 +44,7 @@ utl::teeStringBegin
 report_activity_annotation
 set annotation [utl::teeStringEnd]
 if {![regexp -line {^saif\s+(\d+)} $annotation -> annotated] || $annotation eq ""} {
-  utl::error FLW 10 "no pin takes its activity from $::env(POWER_SAIF)"
+  utl::error FLW 16 "no pin takes its activity from $::env(POWER_SAIF)"
 }
 regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated
 

@@ -117,7 +117,6 @@ Weaknesses, not misses:
 * The bench bounds a tile's whole coarse search (seven passes, 504 cycles), not each
   pass, because sign-off's `design` check allows no reference inside the design
   (`doc/bench.rst`).
-* The flow's error codes FLW 20 to 23 are used by more than one script.
 
 ## RTL freeze
 
