@@ -22,7 +22,7 @@ SDC := constraints/mctf_func.sdc constraints/mctf_shift.sdc
 .PHONY: all synth floorplan gplace place cts groute route eco eco_route eco_route2 final views picture signoff early ci-flow \
   scan-enable-arrival paths \
   ci-checks model-test rate formal formal-selftest test check-floorplan check-floorplan-selftest views-check \
-  views-check-selftest clean FORCE
+  views-check-selftest compare-views compare-views-selftest clean FORCE
 all: final views
 
 # Liberty copies, unpacked once
@@ -213,6 +213,22 @@ views-check: $(B)/views/.done
 views-check-selftest: $(B)/views/.done
 	$(ABSTRACT_CHECK) --selftest $(B)/views_selftest 2>&1 | tee $(B)/views_check_selftest.log
 	$(ARC_CHECK) --selftest $(B)/views_arcs_selftest 2>&1 | tee $(B)/views_arcs_selftest.log
+
+# Differences from an earlier release's views: LEF size, pins and obstructions, and the SS
+# func timing model's ports, arc types and values. OLD_VIEWS names the earlier views folder.
+OLD_VIEWS ?=
+COMPARE_VIEWS = python3 scripts/compare_views.py --old-lef $(OLD_VIEWS)/mctf.lef --new-lef $(B)/views/mctf.lef \
+  --old-lib $(OLD_VIEWS)/mctf_func_ss.lib --new-lib $(B)/views/mctf_func_ss.lib
+compare-views: $(B)/views/.done
+	@test -n "$(OLD_VIEWS)" || { echo "compare-views: set OLD_VIEWS to the earlier release's views folder"; exit 1; }
+	$(COMPARE_VIEWS) --report $(B)/compare_views.txt 2>&1 | tee $(B)/compare_views.log
+
+# Plant a moved pin, a grown SIZE, a dropped obstruction, a changed arc type and a raised value
+# in copies of this build's views, and require each to be found
+compare-views-selftest: $(B)/views/.done
+	python3 scripts/compare_views.py --old-lef $(B)/views/mctf.lef --new-lef $(B)/views/mctf.lef \
+	  --old-lib $(B)/views/mctf_func_ss.lib --new-lib $(B)/views/mctf_func_ss.lib \
+	  --selftest $(B)/compare_views_selftest 2>&1 | tee $(B)/compare_views_selftest.log
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
