@@ -179,6 +179,7 @@ def compare_liberty(old_path, new_path, lines, tolerance):
         counts["ports_added"] += 1
         lines.append(f"Liberty port added: {name}")
     deltas = {}
+    moves = {}
     worst = {}
     capacitance = []
     for name in sorted(set(old_pins) & set(new_pins)):
@@ -202,9 +203,11 @@ def compare_liberty(old_path, new_path, lines, tolerance):
                     lines.append(f"Liberty table changed shape: {name} {key[1]} {table}")
                     continue
                 change = max(abs(b - a) for a, b in zip(before, after))
-                signed = max((b - a for a, b in zip(before, after)), key=abs)
+                index = max(range(len(before)), key=lambda i: abs(after[i] - before[i]))
+                signed = after[index] - before[index]
                 group = (key[1], table)
                 deltas.setdefault(group, []).append(signed)
+                moves.setdefault(group, []).append((abs(signed), name, before[index], after[index]))
                 if change > tolerance:
                     counts["values_changed"] += 1
                 if group not in worst or change > abs(worst[group][1]):
@@ -215,6 +218,10 @@ def compare_liberty(old_path, new_path, lines, tolerance):
         name, signed = worst[group]
         lines.append(f"Liberty {group[0]} {group[1]}: {len(values)} ports, change mean {mean:+.2f}, "
                      f"range {min(values):+.2f} to {max(values):+.2f}, largest {signed:+.2f} at {name}")
+    for group in sorted(moves):
+        for _, name, before, after in sorted(moves[group], reverse=True)[:5]:
+            if before != after:
+                lines.append(f"Liberty moved: {group[0]} {group[1]} at {name}: {before:.2f} then {after:.2f}")
     if capacitance:
         largest = max(capacitance, key=abs)
         lines.append(f"Liberty pin capacitance: {len(capacitance)} ports, change mean "
@@ -322,7 +329,7 @@ def main():
         return 2
     for line in lines:
         if not line.startswith(("LEF pin changed", "LEF pin added", "LEF pin removed", "Liberty arcs changed",
-                                "Liberty port added", "Liberty port removed", "Liberty direction", "Liberty table")):
+                                "Liberty port added", "Liberty port removed", "Liberty moved", "Liberty direction", "Liberty table")):
             progress(line)
     progress(f"{sum(counts.values())} differences; full list in {arguments.report}" if arguments.report
              else f"{sum(counts.values())} differences")
