@@ -215,19 +215,23 @@ views-check-selftest: $(B)/views/.done
 	$(ARC_CHECK) --selftest $(B)/views_arcs_selftest 2>&1 | tee $(B)/views_arcs_selftest.log
 
 # Differences from an earlier release's views: LEF size, pins and obstructions, and the SS
-# func timing model's ports, arc types and values. OLD_VIEWS names the earlier views folder.
+# func timing model's ports, arc types and values, and the hold delay cells on each input's
+# chain in the two netlists. OLD_VIEWS names the earlier views folder.
 OLD_VIEWS ?=
 COMPARE_VIEWS = python3 scripts/compare_views.py --old-lef $(OLD_VIEWS)/mctf.lef --new-lef $(B)/views/mctf.lef \
-  --old-lib $(OLD_VIEWS)/mctf_func_ss.lib --new-lib $(B)/views/mctf_func_ss.lib
+  --old-lib $(OLD_VIEWS)/mctf_func_ss.lib --new-lib $(B)/views/mctf_func_ss.lib \
+  --old-netlist $(OLD_VIEWS)/mctf.v --new-netlist $(B)/views/mctf.v
 compare-views: $(B)/views/.done
 	@test -n "$(OLD_VIEWS)" || { echo "compare-views: set OLD_VIEWS to the earlier release's views folder"; exit 1; }
 	$(COMPARE_VIEWS) --report $(B)/compare_views.txt 2>&1 | tee $(B)/compare_views.log
 
-# Plant a moved pin, a grown SIZE, a dropped obstruction, a changed arc type and a raised value
+# Plant a moved pin, a grown SIZE, a dropped obstruction, a changed arc type, a raised value and
+# a delay cell made a buffer
 # in copies of this build's views, and require each to be found
 compare-views-selftest: $(B)/views/.done
 	python3 scripts/compare_views.py --old-lef $(B)/views/mctf.lef --new-lef $(B)/views/mctf.lef \
 	  --old-lib $(B)/views/mctf_func_ss.lib --new-lib $(B)/views/mctf_func_ss.lib \
+	  --old-netlist $(B)/views/mctf.v --new-netlist $(B)/views/mctf.v \
 	  --selftest $(B)/compare_views_selftest 2>&1 | tee $(B)/compare_views_selftest.log
 
 synth: $(B)/synth.v

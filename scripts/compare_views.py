@@ -231,11 +231,64 @@ def compare_liberty(old_path, new_path, lines, tolerance):
     return counts
 
 
+# Netlists: delay cells between each input port and the first cell that is not a buffer
+
+def read_input_chains(path):
+    """For each input port, the hold delay cells (HB*) on its buffer chain to the first logic cell"""
+    with open(path) as netlist:
+        text = netlist.read()
+    readers = {}
+    for cell, connections in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\((.*?)\);", text, re.MULTILINE | re.DOTALL):
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*?)\)", connections)}
+        for pin, net in pins.items():
+            if pin not in ("Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"):
+                readers.setdefault(net.lstrip("\\"), []).append((cell, pins))
+    ports = []
+    for width, names in re.findall(r"^\s*input\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.MULTILINE):
+        for name in (name.strip() for name in names.split(",")):
+            if width:
+                high, low = (int(value) for value in width[1:-1].split(":"))
+                ports += [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+            else:
+                ports.append(name)
+    if not ports:
+        raise ValueError(f"{path} declares no input")
+    chains = {}
+    for port in ports:
+        net, delay_cells = port, 0
+        for _ in range(64):
+            loads = readers.get(net, [])
+            if len(loads) != 1 or not re.match(r"(BUF|HB)", loads[0][0]):
+                break
+            if loads[0][0].startswith("HB"):
+                delay_cells += 1
+            net = loads[0][1].get("Y", "").lstrip("\\")
+        chains[port] = delay_cells
+    return chains
+
+
+def compare_netlists(old_path, new_path, lines):
+    old, new = read_input_chains(old_path), read_input_chains(new_path)
+    changes = {}
+    for port in sorted(set(old) & set(new)):
+        change = new[port] - old[port]
+        changes[change] = changes.get(change, 0) + 1
+        if change:
+            lines.append(f"netlist delay cells on {port}'s input chain: {old[port]} then {new[port]}")
+    summary = ", ".join(f"{count} ports {change:+d}" for change, count in sorted(changes.items()))
+    lines.append(f"netlist hold delay cells on the input chains, change by port: {summary}")
+    return {"input_chains_changed": sum(count for change, count in changes.items() if change)}
+
+
 def compare(arguments, report):
     lines = []
     counts = {}
     counts.update(compare_lef(arguments.old_lef, arguments.new_lef, lines))
     counts.update(compare_liberty(arguments.old_lib, arguments.new_lib, lines, arguments.tolerance))
+    if getattr(arguments, "old_netlist", None) and getattr(arguments, "new_netlist", None):
+        counts.update(compare_netlists(arguments.old_netlist, arguments.new_netlist, lines))
     summary = ", ".join(f"{key} {value}" for key, value in counts.items())
     lines.append(f"summary: {summary}")
     if report:
@@ -245,7 +298,8 @@ def compare(arguments, report):
     return counts, lines
 
 
-# Self-test: a copy with one planted difference of each kind
+# Self-test: a copy with one planted difference of each kind, a delay cell on an input's
+# chain made a buffer among them when a netlist is given
 
 def selftest(arguments):
     folder = arguments.selftest
@@ -254,7 +308,8 @@ def selftest(arguments):
     failures = 0
 
     same = argparse.Namespace(old_lef=arguments.new_lef, new_lef=arguments.new_lef, old_lib=arguments.new_lib,
-                              new_lib=arguments.new_lib, tolerance=arguments.tolerance)
+                              new_lib=arguments.new_lib, tolerance=arguments.tolerance,
+                              old_netlist=arguments.new_netlist, new_netlist=arguments.new_netlist)
     counts, _ = compare(same, None)
     if any(counts.values()):
         progress(f"self-test FAIL: a file against itself gives {counts}")
@@ -289,10 +344,31 @@ def selftest(arguments):
     with open(bad_lib, "w") as sink:
         sink.write(changed)
 
+    # A delay cell that reads an input port made a buffer
+    bad_netlist = None
+    if arguments.new_netlist:
+        with open(arguments.new_netlist) as source:
+            netlist = source.read()
+        chains = read_input_chains(arguments.new_netlist)
+        for port in sorted(port for port, count in chains.items() if count):
+            delay = re.search(r"^(\s*)HB\w+(\s+\S+\s*\(\s*\.A\(" + re.escape(port) + r"\))", netlist, re.MULTILINE)
+            if delay:
+                netlist = netlist[:delay.start()] + delay.group(1) + "BUFx2_ASAP7_75t_R" + delay.group(2) + netlist[delay.end():]
+                bad_netlist = os.path.join(folder, "buffered.v")
+                with open(bad_netlist, "w") as sink:
+                    sink.write(netlist)
+                break
+        if bad_netlist is None:
+            progress("self-test FAIL: no delay cell reads an input port, nothing to plant")
+            failures += 1
+
     planted = argparse.Namespace(old_lef=arguments.new_lef, new_lef=bad_lef, old_lib=arguments.new_lib,
-                                 new_lib=bad_lib, tolerance=arguments.tolerance)
+                                 new_lib=bad_lib, tolerance=arguments.tolerance,
+                                 old_netlist=arguments.new_netlist if bad_netlist else None, new_netlist=bad_netlist)
     counts, lines = compare(planted, os.path.join(folder, "planted.txt"))
     expected = {"size": 1, "pins_changed": 1, "obs_layers_changed": 1, "arc_types_changed": 1, "values_changed": 1}
+    if arguments.new_netlist:
+        expected["input_chains_changed"] = 1
     for key, value in expected.items():
         if counts.get(key) != value:
             progress(f"self-test FAIL: {key} is {counts.get(key)}, planted {value}")
@@ -312,11 +388,14 @@ def main():
     parser.add_argument("--new-lef", required=True)
     parser.add_argument("--old-lib", required=True)
     parser.add_argument("--new-lib", required=True)
+    parser.add_argument("--old-netlist", help="earlier netlist, for the delay cells on each input's chain")
+    parser.add_argument("--new-netlist")
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps or fF below which a value counts as unmoved")
     parser.add_argument("--report", help="file for the full list of differences")
     parser.add_argument("--selftest", help="folder for the self-test's copies")
     arguments = parser.parse_args()
-    for path in (arguments.old_lef, arguments.new_lef, arguments.old_lib, arguments.new_lib):
+    for path in (arguments.old_lef, arguments.new_lef, arguments.old_lib, arguments.new_lib,
+                 *(path for path in (arguments.old_netlist, arguments.new_netlist) if path)):
         if not os.path.isfile(path):
             progress(f"FAIL: {path} is missing")
             return 2
@@ -328,7 +407,7 @@ def main():
         progress(f"FAIL: {error}")
         return 2
     for line in lines:
-        if not line.startswith(("LEF pin changed", "LEF pin added", "LEF pin removed", "Liberty arcs changed",
+        if not line.startswith(("netlist delay cells on", "LEF pin changed", "LEF pin added", "LEF pin removed", "Liberty arcs changed",
                                 "Liberty port added", "Liberty port removed", "Liberty moved", "Liberty direction", "Liberty table")):
             progress(line)
     progress(f"{sum(counts.values())} differences; full list in {arguments.report}" if arguments.report
