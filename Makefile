@@ -226,8 +226,7 @@ compare-views: $(B)/views/.done
 	$(COMPARE_VIEWS) --report $(B)/compare_views.txt 2>&1 | tee $(B)/compare_views.log
 
 # Plant a moved pin, a grown SIZE, a dropped obstruction, a changed arc type, a raised value and
-# a delay cell made a buffer
-# in copies of this build's views, and require each to be found
+# a delay cell made a buffer in copies of this build's views, and require each to be found
 compare-views-selftest: $(B)/views/.done
 	python3 scripts/compare_views.py --old-lef $(B)/views/mctf.lef --new-lef $(B)/views/mctf.lef \
 	  --old-lib $(B)/views/mctf_func_ss.lib --new-lib $(B)/views/mctf_func_ss.lib \
