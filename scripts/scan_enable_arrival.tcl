@@ -62,7 +62,7 @@ if {$se_count != [dict size $depths]} {
 }
 puts "scan enable: [dict size $depths] SE pins below $buffers buffers, depth [tcl::mathfunc::min {*}$depth_values] to [tcl::mathfunc::max {*}$depth_values]"
 
-# Report the latest and the earliest edge, and the worst transition in the tree
+# Report the paths of least setup and hold slack, and the worst transition in the tree
 set se_pins {}
 foreach pin [get_pins -hierarchical */SE] {
   if {![string match spare_* [get_full_name $pin]]} {
@@ -71,6 +71,37 @@ foreach pin [get_pins -hierarchical */SE] {
 }
 report_checks -from [get_ports scan_en] -to $se_pins -path_delay max -format full_clock_expanded -fields {slew fanout}
 report_checks -from [get_ports scan_en] -to $se_pins -path_delay min -format full_clock_expanded -fields {slew fanout}
+
+# The earliest and the latest edge at any SE pin, after the edge at the port
+# The port's arrival is the external delay on the clock's latency, read at the port's
+# own pin of the top instance.
+set port_pin [sta::find_pin scan_en]
+if {$port_pin eq "NULL" || $port_pin eq ""} {
+  utl::error FLW 42 "scan enable: no pin scan_en at the top"
+}
+set port_late [tcl::mathfunc::max [get_property $port_pin arrival_max_rise] [get_property $port_pin arrival_max_fall]]
+set port_early [tcl::mathfunc::min [get_property $port_pin arrival_min_rise] [get_property $port_pin arrival_min_fall]]
+set latest ""
+set earliest ""
+foreach pin $se_pins {
+  set late [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+  set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    utl::error FLW 43 "scan enable: [get_full_name $pin] has no arrival"
+  }
+  if {$latest eq "" || $late > [lindex $latest 0]} {
+    set latest [list $late [get_full_name $pin]]
+  }
+  if {$earliest eq "" || $early < [lindex $earliest 0]} {
+    set earliest [list $early [get_full_name $pin]]
+  }
+}
+puts [format "scan enable: port edge at %.1f ps (late) and %.1f ps (early)" $port_late $port_early]
+puts [format "scan enable: latest edge at an SE pin %.1f ps after the port, at %s" \
+  [expr {[lindex $latest 0] - $port_late}] [lindex $latest 1]]
+puts [format "scan enable: earliest edge at an SE pin %.1f ps after the port, at %s" \
+  [expr {[lindex $earliest 0] - $port_early}] [lindex $earliest 1]]
+
 set worst 0.0
 set worst_pin ""
 foreach pin [concat [get_pins -of_objects $tree_cells -filter "direction == output"] $se_pins] {
