@@ -104,16 +104,22 @@ Release 1.1 plan
 
 Release 1.1 rebuilds the layout for hand-off, with a fixed outline and pin map,
 ``scan_en`` timed in the shift mode, spare cells, an incremental ECO route and a better
-clock tree. A review of its plan found four faults. The runs in the last column belong
-to the release 1.1 build, which has not been made yet. The first full build of the
-release's flow (commit 8a7c14e, ``runs/release-1.1.rst``) gave these results so far:
-T1, the unchanged database routed with no marker and no broken net on the 1.0.1 layout,
-and the ECO route of the first build routed 203 changed nets with no marker; T2, the
-flush, ``make measure`` and the floorplan check each named the 127 spare flip-flops they
-left out, and passed; T3, ``record`` failed on exceptions and timed endpoints as
-foreseen, and a ``--record`` run renewed the record; T4, the side keep-outs left no
-track inside the spacing of a pad in either layout, and a second shape of marker, over
-a pad's end, appeared in the first build's detailed route (``runs/via-stack-pins.rst``).
+clock tree. A review of its plan found four faults. The runs in the last column are
+recorded in ``runs/release-1.1.rst`` for the release build of commit 3b52f3e, unless
+named otherwise:
+T1, an unchanged database written by the separate extraction routed with no marker and
+no broken net on the 1.0.1 layout (``runs/eco.rst``), and the release build's ECO route
+routed its 193 changed nets among 112,836 kept wires with no marker and no open;
+T2, ``make scan-flush``, ``make measure`` and the floorplan check each named the 127
+spare flip-flops they left out, and passed, on the release build (the first two in its
+``make signoff``, the floorplan check by ``make check-floorplan`` after it);
+T3, ``record`` failed on exceptions and timed endpoints in the first full build as
+foreseen, a ``--record`` run renewed the record, and the release build's ``record``
+passed 17 of 17;
+T4, the side keep-outs left no track inside the spacing of a pad in either layout, a
+second shape of marker over a pad's end appeared in the first build's route
+(``runs/via-stack-pins.rst``), and with the end strips the release build's detailed
+route ended with no marker and ``make stack-pins`` passed on its routed database.
 
 .. table::
 

@@ -369,10 +369,15 @@ past an M3 track. The wire of the next track then passes the pad 16 nm away, ins
 grown from it along the pad breaks the spacing, and the marker that recurred in the ECO
 routes of release 1.0.1 was of this kind, beside two ``SE`` pins under a VSS stack.
 ``flow/stack_keepout.tcl`` therefore adds an M3 routing obstruction over that track
-along each pad, 11,567 of them beside 11,644 pads, which costs no site. ``make
-stack-pins STAGE=name`` counts the tracks that pass a pad inside the spacing and the
-signal pins whose via landings lie there, and fails on any such track
-(``runs/via-stack-pins.rst``).
+along each pad, 11,567 of them beside 11,644 pads, which costs no site. A landing on a
+crossing track just past a pad's end breaks the spacing too, so the script also adds an
+M3 strip above and below each pad, across the tracks that cross it, out to the last M2
+track whose landing would break it (23,288 strips). ``make stack-pins STAGE=name``
+counts the tracks that pass a pad inside the spacing, the pad ends left open, the
+signal pins whose via landings lie in either place and, on a routed database, the
+signal shapes within the spacing of a pad, and fails on any of them
+(``runs/via-stack-pins.rst``). With both, the detailed route of release 1.1 ended with
+no marker in five passes.
 
 The M8 straps run parallel to the rails, and a strap over a rail would cut that rail off
 from every M9 strap above it. They are therefore narrow and centred midway between

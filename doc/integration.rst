@@ -209,10 +209,11 @@ run of release 1.0.1.
 ``scan_en`` is timed in the ``shift`` mode like the other inputs, from the block's pin
 to every ``SE`` pin of the flip-flops and clock gates, so the ``shift`` models carry its
 setup and hold arcs. The ``func`` models have none, because that mode holds it at 0. In
-the first full build of release 1.1, the edge reached the last ``SE`` pin 505.5 ps
-after the pin at SS and the first 182.2 ps after it at FF, with 7.16 ns of setup slack
-and 117.5 ps of hold slack against the 2,000 ps shift budget
-(``make scan-enable-arrival``, ``runs/release-1.1.rst``).
+release 1.1 the edge reaches the latest ``SE`` pin 612.7 ps after the block's pin at SS
+and the earliest 177.0 ps after it at FF, with 7.15 ns of setup slack at SS and 117.5
+ps of hold slack at FF against the 2,000 ps shift budget (``make scan-enable-arrival``,
+``runs/release-1.1.rst``). Time ``scan_en`` at the top with the ``shift`` models'
+arcs.
 
 Spare cells
 -----------
@@ -224,7 +225,7 @@ has no two-input multiplexer, so an ``AO22x1`` with one of the group's inverters
 select stands in for one. The spare flip-flop is an ``SDFHx1``, the design's own scan
 flip-flop.
 
-.. table:: Spare cells in the first full build of release 1.1
+.. table:: Spare cells in release 1.1
 
    ===========  =========  =====
    cell         per group  total
@@ -254,8 +255,8 @@ the spares, once the clock tree stage had legalized the design). ``build/flow/sp
 lists every bin and the place of every group. Instances are named
 ``spare_N_CELL_K``, the tie cell ``spare_N_tie`` and its net ``spare_N_tie_net``.
 
-These counts and places are those of the first full build of release 1.1
-(``runs/release-1.1.rst``). The flow places the spares from the settings of the Spare
+These counts and places are those of release 1.1, and the first full build of its flow
+placed the same groups at the same places (``runs/release-1.1.rst``). The flow places the spares from the settings of the Spare
 cells group of ``flow/config.tcl``, so a new placement moves them.
 
 The logic spares and tie cells are dont_touch, so that no repair sizes, rewires or
@@ -301,6 +302,50 @@ prefix that has no clock or no chain.
 
 ``make measure`` gives the gating share twice. ``gated_share_pct`` leaves the spare
 flip-flops out, because no clock reaches them. ``gated_share_with_spares_pct`` counts
-them as flip-flops outside every gate. Both must reach the specification's 92%. In the
-first full build of release 1.1 they read 99.37% (23,050 of 23,195 flip-flops) and
-98.83% (23,050 of 23,322). In that build all 127 spare flip-flops ended as RVT.
+them as flip-flops outside every gate. Both must reach the specification's 92%. In
+release 1.1 they read 99.37% (23,050 of 23,195 flip-flops) and 98.83% (23,050 of
+23,322). All 127 spare flip-flops ended as RVT.
+
+Changes from release 1.0.1
+--------------------------
+
+``make compare-views`` lists the differences between two releases' views
+(``scripts/compare_views.py``). Against a build of the 1.0.1 flow whose final stage gave
+1.0.1's figures, since 1.0.1's own views were not kept (``runs/release-1.1.rst``, Views
+against release 1.0.1):
+
+* LEF: the same ``SIZE`` (302.454 x 153.9 um), the same 637 pins with the same
+  direction, use, layer and rectangle, and the same obstructions on all 15 layers. No
+  pin moved, so a floorplan built on the 1.0.1 abstract takes the 1.1 abstract as it
+  is.
+* ``func`` timing model at SS: the same 637 ports, each with arcs of the same types
+  (``setup_rising`` and ``hold_rising`` at 305 inputs, ``rising_edge`` at 284 outputs,
+  and the clock's tree paths). The values moved with the new placement and tree:
+
+.. table:: Moves of the SS ``func`` model, release 1.1 against 1.0.1
+
+   ===============================  =======================  ============================================
+   arcs                             change, mean and range   largest
+   ===============================  =======================  ============================================
+   clock tree path, max (rise)      -2.4 ps                  282.4 to 280.0 ps
+   clock tree path, min (rise)      -1.1 ps                  193.8 to 192.6 ps
+   output delay, rise               -2.8 (-46.1 to +34.7)    ``m_hist_tdata[124]``, 471.6 to 425.5 ps
+   output delay, fall               -2.5 (-42.2 to +33.0)    ``m_hist_tdata[124]``, 452.9 to 410.6 ps
+   input setup, rise                +5.7 (-54.9 to +125.1)   ``s_hist_tdata[185]``, -77.0 to +48.2 ps
+   input setup, fall                +6.9 (-47.7 to +143.3)   ``s_hist_tdata[185]``, -63.7 to +79.6 ps
+   input hold, rise                 -5.3 (-122.9 to +55.7)   ``s_hist_tdata[185]``, 118.3 to -4.6 ps
+   input hold, fall                 -6.4 (-141.5 to +48.7)   ``s_hist_tdata[185]``, 114.0 to -27.4 ps
+   output transition                under 0.6 ps
+   ===============================  =======================  ============================================
+
+The five largest input moves (``s_hist_tdata`` bits 185, 189, 234, 244 and 248) are at
+inputs where hold repair put a second delay cell on the path to the first register.
+Sixteen inputs gained one (12 ``s_hist_tdata`` bits between 181 and 248, and
+``s_pix_tdata`` bits 0, 4, 8 and 26), and ``scan_en`` lost its one. The inputs that
+gained one need up to 143 ps more setup before the clock at the block's pin and up to
+141 ps less hold after it; every port still meets
+its budget in sign-off. Input capacitance moved by at most 1.5 fF, except at
+``m_pix_tready``, 12.8 fF in place of 17.7 fF. Rerun the top-level timing with the 1.1
+models; a top that was closed on the 1.0.1 models with less than 143 ps of setup margin
+at those 16 inputs will see the difference.
+

@@ -101,6 +101,17 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    8a7c14e  8          1.1 build, ``--record``         sign-off   +21.6     0         +6.0   0       --          ``runs/signoff.csv`` written
    8a7c14e  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 8 passed, 0 failed
    abf63db  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 8 passed, 0 failed
+   3b52f3e  8          1.1 release, ``make place``     place      +4.3      0         -14.2  --      24,313      clean clone, empty build folder; ``release-1.1.rst``
+   3b52f3e  8          1.1 release, ``make cts``       cts        +1.8      0         +10.0  --      25,289      as the first build
+   3b52f3e  8          1.1 release, ``make groute``    groute     +15.0     0         +10.0  --      25,360      no overflow; M3 end strips at the stack pads
+   3b52f3e  8          1.1 release, ``make route``     route      --        --        --     0       --          five passes, 28 min, 18.4 GB
+   3b52f3e  8          1.1 release, ``make eco``       eco        +17.5     0         +6.5   --      25,379      13 leaves split; no marker
+   3b52f3e  8          1.1 release, ``eco_route``      eco_route  --        --        --     0       --          193 changed nets among kept wires; 15 min, 18.6 GB
+   3b52f3e  8          1.1 release, ``make final``     final      +10.1     0         +5.3   0       --          flow extraction, both corners
+   3b52f3e  8          1.1 release, ``make signoff``   sign-off   +21.6     0         +5.3   0       --          SIGNOFF PASS: 29 passed; own steps pass; 2 h 45 min in all
+   3b52f3e  8          1.1 release, ``--release``      sign-off   +21.6     0         +5.3   0       --          SIGNOFF PASS: 29 passed; 36 min
+   3b52f3e  8          rebuild, ``make signoff``       sign-off   +21.6     0         +5.3   0       --          second clean clone: same figures, final DEF byte for byte
+   a3ed120  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 8 passed, 0 failed in 18 min
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for

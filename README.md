@@ -11,61 +11,61 @@ two 256-bit links. The block is a flat ASAP7 macro with seven SRAMs, one clock a
 
 ![Routed die, cells by unit](doc/layout.png)
 
-The picture shows the routed die of the first full build of release 1.1 (commit
-8a7c14e), drawn by
-`scripts/layout_picture.tcl` (`make picture`). Standard cells are coloured by unit:
-analysis green, motion yellow, interpolator cyan, synthesis magenta, blend red, and the
-ports, scheduler and history links blue. The seven SRAM macros stand on the north edge.
-Pixels enter on the west edge and leave on the east, the history links are on the
-north edge, and clock, reset and scan are on the south. The clock nets are drawn in
-`runs/clock-nets.png`.
+The picture shows the routed die of release 1.1 (commit 3b52f3e), drawn by
+`scripts/layout_picture.tcl` (`make picture`) from the release build. Standard cells are
+coloured by unit: analysis green, motion yellow, interpolator cyan, synthesis magenta,
+blend red, and the ports, scheduler and history links blue. The seven SRAM macros stand
+on the north edge. Pixels enter on the west edge and leave on the east, the history
+links are on the north edge, and clock, reset and scan are on the south. The clock nets
+are drawn in `runs/clock-nets.png`.
 
-The block is **signed off** as release 1.0.1, commit 96e4b80, tagged `v1.0.1`
-(`runs/release-1.0.1.rst`), which stays the released build. Its `make signoff` run
-ended `SIGNOFF PASS mctf: 29 passed` with all six own steps passing, and `signoff run
---release` on the same build ended `SIGNOFF PASS`. A clean clone of 7c819e0 rebuilt
-every stage from an empty `build/` and signed off with the same figures in 3 h 37 min.
-The RTL is frozen at commit 407dbeb.
+The block is **signed off** as release 1.1, commit 3b52f3e, tagged `v1.1`
+(`runs/release-1.1.rst`). Its `make signoff` ran in a clean clone from an empty
+`build/`, rebuilt every stage in 2 h 45 min and ended `SIGNOFF PASS mctf: 29 passed`
+with all six own steps passing and `record` passing 17 of 17; `signoff run --release`
+on the same build ended `SIGNOFF PASS mctf: 29 passed` with the same figures. A second clean clone rebuilt every stage from its own empty `build/` and signed
+off with the same figures and a final layout that is the same DEF byte for byte.
+Release 1.1 rebuilds the layout
+for hand-off: the outline and every signal pin come from committed files, `scan_en` is
+timed in the `shift` mode through a scripted buffer tree, 127 groups of spare cells are
+placed for metal-only changes, the ECO route routes only the changed nets among the
+kept wires, and M3 keep-outs and end strips at the power grid's via stacks remove the
+cause of the router marker that recurred in release 1.0.1: the release build's
+detailed route ended with no marker. Its LEF has the `SIZE`, pins and obstructions of
+1.0.1's, and its timing models the same arcs (`doc/integration.rst`, Changes from
+release 1.0.1). The RTL is frozen at commit 407dbeb.
 
-Release 1.1 is in progress and **not signed off** (`runs/release-1.1.rst`). It
-rebuilds the layout for hand-off: the outline and every signal pin come from committed
-files, `scan_en` is timed in the `shift` mode through a scripted buffer tree, 127
-groups of spare cells are placed for metal-only changes, the ECO route routes only the
-changed nets among the kept wires, and M3 keep-outs beside the power grid's via stacks
-remove the cause of the router marker that recurred in release 1.0.1. Its first full
-build, of commit 8a7c14e, passed 28 of sign-off's checks and every own step, and
-failed only `record`, on the two figures that timing `scan_en` moves (exceptions 2 to
-1, timed endpoints 96,365 to 120,322); a `--record` run on that build renewed
-`runs/signoff.csv`. The release commit, its clean `make signoff`, a `--release` run and
-a rebuild from an empty `build/` are still to come, and commit abf63db has since
-changed the floorplan stage, so that build rebuilds every stage.
+Release 1.0.1, commit 96e4b80, tagged `v1.0.1` (`runs/release-1.0.1.rst`), stays
+buildable from its tag; its figures are in the table beside those of 1.1. Figures in
+this README come from the runs of those two commits named in the table; later commits
+change documents, records and scripts that no stage reads.
 
-| target | required | measured (release 1.0.1, commit 96e4b80) | first full build of 1.1 (commit 8a7c14e) | run |
+| target | required | measured (release 1.0.1, commit 96e4b80) | release 1.1 (commit 3b52f3e) | run |
 |---|---|---|---|---|
 | rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (commit 2941049) | 489 at SAD_ELEMS = 8 | sign-off `goals`; `scripts/rate_check.sh` |
 | bench against the model | every run passes | 8 of 8 runs | 8 of 8 runs; the coarse-search bound of 504 cycles holds (`make bench-selftest` fails a slowed copy) | sign-off `bench` |
 | coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110, both proved equivalent by `make formal` (`runs/mutants-survivors.rst`) | 29 of 30 and 19 of 20; survivors 18 and 110 | sign-off `mutants` |
-| cells | about 110,000 at SAD_ELEMS = 8 | 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | 108,448 mapped cells; 113,429 placed, 1,524 of them spare cells | sign-off `size` |
-| outline | near 2:1, die 46,200 to 47,300 um2 | die 302.454 x 153.900 um (46,548 um2), the LEF's `SIZE`; core 298.134 x 149.580 um | the same die and core, and every pin at its rectangle in the pin map | sign-off `goals`, `views/mctf.lef` |
+| cells | about 110,000 at SAD_ELEMS = 8 | 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | 108,448 mapped cells; 113,431 placed, 1,524 of them spare cells | sign-off `size` |
+| outline | near 2:1, die 46,200 to 47,300 um2 | die 302.454 x 153.900 um (46,548 um2), the LEF's `SIZE`; core 298.134 x 149.580 um | the same die and core, and every pin at its rectangle in the pin map; LEF `SIZE`, pins and obstructions equal to 1.0.1's | sign-off `goals`, `views/mctf.lef` |
 | utilization | 54% at floorplan | 54.0% at floorplan, 56.8% routed | 54.0% at floorplan (54.4% with the spares), 56.7% routed | `make measure` |
-| setup, every mode and corner | met | +16.7 ps (SS, `func`), TT +157.3 ps, FF +217.3 ps | +21.6 ps (SS, `func`); `shift` at SS +7,157 ps, from `scan_en` | sign-off `slack` |
-| hold, every mode and corner | met | +6.4 ps (FF), SS +23.7 ps, TT +15.3 ps | +6.0 ps (FF) | sign-off `slack` |
-| slew, capacitance | Liberty's and the SDC's limits | met: worst 288.3 ps of 320 ps, 16.33 fF of 23.04 fF | met: worst 296.1 ps of 320 ps, 16.41 fF of 23.04 fF | sign-off `electrical` |
+| setup, every mode and corner | met | +16.7 ps (SS, `func`), TT +157.3 ps, FF +217.3 ps | +21.6 ps (SS, `func`), TT +157.8 ps, FF +214.7 ps; `shift` at SS +7,150 ps, from `scan_en` | sign-off `slack` |
+| hold, every mode and corner | met | +6.4 ps (FF), SS +23.7 ps, TT +15.3 ps | +5.3 ps (FF), SS +26.1 ps, TT +14.0 ps | sign-off `slack` |
+| slew, capacitance | Liberty's and the SDC's limits | met: worst 288.3 ps of 320 ps, 16.33 fF of 23.04 fF | met: worst 290.6 ps of 320 ps, 16.40 fF of 23.04 fF | sign-off `electrical` |
 | port budgets | 355 ps pixel, 445 ps history links | met in both modes; the sign-off constraints hold 526 history port delays at 445 ps | met in both modes | sign-off `sdc`, `slack`, `clocks` |
-| insertion delay over all sinks | at most 350 ps | SS 253.8 to 327.8 ps, TT 203.4 to 265.0 ps, FF 179.1 to 233.6 ps | SS 256.7 to 322.1 ps, TT 204.8 to 259.3 ps, FF 179.4 to 228.5 ps | `make measure` |
-| skew over all sinks | at most 80 ps | SS 74.0 ps, TT 61.6 ps, FF 54.5 ps | SS 65.3 ps, TT 54.5 ps, FF 49.1 ps | `make measure` |
-| clock-pin slew | at most 60 ps | 45.0 ps at TT, 0 of 23,195 pins over | 50.6 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
-| port registers near the mean arrival | within 44.5 ps | 35.1 ps at SS, 27.0 ps at TT, 21.2 ps at FF | 36.4 ps at SS, 28.2 ps at TT, 21.9 ps at FF | sign-off `clocks` |
+| insertion delay over all sinks | at most 350 ps | SS 253.8 to 327.8 ps, TT 203.4 to 265.0 ps, FF 179.1 to 233.6 ps | SS 253.4 to 325.3 ps, TT 203.5 to 262.7 ps, FF 178.5 to 231.5 ps | `make measure` |
+| skew over all sinks | at most 80 ps | SS 74.0 ps, TT 61.6 ps, FF 54.5 ps | SS 71.9 ps, TT 59.3 ps, FF 53.1 ps (the first build of the flow, 8a7c14e: 65.3 ps at SS) | `make measure` |
+| clock-pin slew | at most 60 ps | 45.0 ps at TT, 0 of 23,195 pins over | 50.8 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
+| port registers near the mean arrival | within 44.5 ps | 35.1 ps at SS, 27.0 ps at TT, 21.2 ps at FF | 33.4 ps at SS, 25.6 ps at TT, 20.4 ps at FF | sign-off `clocks` |
 | routing | no marker | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | sign-off `routing` |
 | DRC | no rule beyond a stock block's | 0 in 100 of 496 windows; 0 in another 100 with `--seed 2` on the same GDS (clean build of de214b9) | 0 in 100 of 496 windows | sign-off `drc` |
 | LVS | clean | clean (7 of 7 items) | clean (7 of 7 items) | sign-off `lvs` |
-| static IR drop | 3% per rail | VDD 0.83% (5.21 mV), VSS 1.17% (7.40 mV) | VDD 0.80% (5.03 mV), VSS 1.47% (9.28 mV) | sign-off `ir` |
-| SLVT share | at most 35% of cells | 1.86% (2,081 of 111,828) | 1.87% (2,117 of 113,429) | `make measure` |
+| static IR drop | 3% per rail | VDD 0.83% (5.21 mV), VSS 1.17% (7.40 mV) | VDD 0.80% (5.02 mV), VSS 1.47% (9.26 mV) | sign-off `ir` |
+| SLVT share | at most 35% of cells | 1.86% (2,081 of 111,828) | 1.86% (2,115 of 113,431) | `make measure` |
 | flip-flops behind clock gates | at least 92% | 99.37% (23,050 of 23,195) | 99.37% (23,050 of 23,195); 98.83% with the 127 spare flip-flops | `make measure` |
-| power at full load, SS | reported | typical 30.69 mW (cells 25.69, macros 5.00); budget 48.49 mW (cells 25.41, macros 5.08 and the specification's 18.0 mW allowance) | cells 25.72 mW; sign-off 48.51 mW | `make power-shares`; sign-off `power` |
+| power at full load, SS | reported | typical 30.69 mW (cells 25.69, macros 5.00); budget 48.49 mW (cells 25.41, macros 5.08 and the specification's 18.0 mW allowance) | cells 25.72 mW; sign-off 48.52 mW | `make power-shares`; sign-off `power` |
 | idle power | at most 15% of full load | 13.6% (3.50 mW) | 13.7% (3.52 mW) | `make power-shares` |
-| half-load power | at most 60% of full load | 58.2% (14.97 mW) | 58.3% (14.98 mW) | `make power-shares` |
+| half-load power | at most 60% of full load | 58.2% (14.97 mW) | 58.3% (14.99 mW) | `make power-shares` |
 | scan flush | every chain shifts | 16 chains, 23,195 flip-flops, 0 mismatches | 16 chains, 23,195 flip-flops, 0 mismatches; 127 spare flip-flops left out | `make scan-flush` |
 | control outputs after reset | never unknown | none unknown in 7,204 cycles, on the RTL and the netlist | none unknown in 7,204 cycles, on the RTL and the netlist | `make xcheck` |
 | netlist checks | pass | size, structure, equiv, rtl, crossings and gatesim (16 of 16) pass | size, structure, equiv, rtl, crossings and gatesim pass, with the spares | sign-off |
@@ -93,22 +93,32 @@ registers beside it and routes again; sign-off of the clean build of de214b9 pas
 with no marker, and a second draw of DRC windows (`--seed 2`) on its final database
 passed too (`runs/clean-build.rst`).
 
-Open: nothing is in `signoff/pending`. Release 1.1's release run, with its clean
-`make signoff`, `--release` run, rebuild from an empty `build/` and tag, is to come.
+Closed in release 1.1: the fixed outline and pin map, with the floorplan check holding
+every pin to the map; `scan_en` timed in the `shift` mode through a scripted tree, with
+its arcs in the `shift` models; 127 groups of spare cells, left out and counted by
+every own script that walks flip-flops or chains; the extraction in a session of its
+own and the ECO route of the changed nets only; the via stack keep-outs and end strips;
+the bench's coarse-search bound; the comparison of the views with those of 1.0.1
+(`make compare-views`).
+
+Open: nothing is in `signoff/pending`.
 
 Weaknesses, not misses:
 
-* Release 1.1 is not signed off. Its first full build failed sign-off's `record` only
-  (see above), the comparison of its LEF and `func` Liberty with those of 1.0.1 was not
-  run, and no layout has been built with the end strips of commit abf63db, whose cost
-  in router passes is unknown (`runs/release-1.1.rst`, Still open).
-* Skew at SS is 65.3 ps in the 1.1 build and 74.0 ps in release 1.0.1, against 80 ps.
-  The tree stage estimates about 30 ps; most of the step comes from extraction, which
-  pulls the south-west leaves early (`runs/clock-tree.rst`).
+* Skew at SS is 71.9 ps in the release build, against 80 ps in the specification; it
+  misses the 70 ps that release 1.1 aimed at. The first build of the same flow reached
+  65.3 ps, and 1.0.1 had 74.0 ps. The latest sinks are behind the history receiver's
+  gate and the earliest are analysis registers; extraction moves both with the route
+  (`runs/release-1.1.rst`, Clock tree; `runs/clock-tree.rst`).
+* Hold at FF has 5.3 ps of margin, on a shift path into `u_hist_rx.buffer[348]`.
 * The `scan_en` tree is four levels of its own, but repair and the clock gate copies
-  add buffers and loads below it, so its pins are six to ten buffers from the port, and
-  the worst transition, 277.3 ps at SS, is at a gate copy's `SE` pin
-  (`make scan-enable-arrival`).
+  add buffers and loads below it, so its pins are six to ten buffers from the port. The
+  latest pin, 612.7 ps after the port at SS, and the worst transition, 255.9 ps, are at
+  clock gate copies' `SE` pins (`make scan-enable-arrival`). The first 1.1 build's
+  record gave 505.5 ps as the last pin's arrival; that was the path of least slack, and
+  the latest pin was at 612.8 ps.
+* The views of release 1.0.1 were not kept, so the comparison used a build of the 1.0.1
+  flow at 0d809a7 whose final stage gave 1.0.1's figures.
 * Sign-off's mutants check counts survivors 18 (u_arb_lvl2.read_access bit 3) and 110
   (chroma writer finished term), since its own proof of each runs out of time; make
   formal proves both equivalent on every reachable state, but the step from the
@@ -159,14 +169,17 @@ the hand-off views (GDS, LEF, Liberty for SS, TT and FF in both modes, netlists,
 and SDC), and `make picture` the two pictures. `make signoff` builds all of it, runs
 the sign-off command and beside it the project's own steps (`make measure`,
 `scan-flush`, `power-shares`, `xcheck` and `views-check`), and prints one line for
-each; only `SIGNOFF PASS` counts as a pass. It took 3 h 45 min for release 1.0 and about
-nine hours for the signed build on a slower 15-core machine (`runs/clean-build.rst`);
+each; only `SIGNOFF PASS` counts as a pass. It took 2 h 45 min for release 1.1 from an
+empty `build/` (`runs/release-1.1.rst`), 3 h 37 min for release 1.0.1, and about nine
+hours for an earlier build on a slower 15-core machine (`runs/clean-build.rst`);
 each stage keeps its database, and the command started again takes the build up from
 the first stage whose inputs changed, comment lines of scripts and constraints left
 aside. Each own step has a `-selftest` target that shows it failing on a bad input.
 `make paths` splits the worst paths of a sign-off run into clock, cell and wire shares,
-and `make scan-enable-arrival` gives the `scan_en` tree's depth, edges and worst
-transition at SS and FF. `make formal` runs the proofs about the mutant
+`make scan-enable-arrival` gives the `scan_en` tree's depth, the latest and earliest
+edge over every `SE` pin, the paths of least slack and the worst transition at SS and
+FF, and `make compare-views OLD_VIEWS=folder` lists how the LEF, the SS `func` model and
+the input chains differ from an earlier release's views. `make formal` runs the proofs about the mutant
 survivors with SymbiYosys and Yices (about 2.5 minutes), and `make formal-selftest`
 shows each of them failing on a bad input (`runs/mutants-survivors.rst`). `build/` is
 a work folder and is never committed.
