@@ -4,16 +4,17 @@ Release 1.1
 Release 1.1 rebuilds the layout for hand-off: the outline and every signal pin come from
 committed files, ``scan_en`` is timed in the ``shift`` mode through a scripted buffer
 tree, the layout carries spare cells for metal-only changes, the ECO route routes only
-the changed nets, and M3 keep-outs beside the power grid's via stacks remove the cause of
-the marker that recurred in every ECO route of release 1.0.1. The RTL stays frozen at
-407dbeb.
+the changed nets, and M3 keep-outs beside the power grid's via stack pads and strips
+over their ends remove the cause of the marker that recurred in every ECO route of
+release 1.0.1. The RTL stays frozen at 407dbeb.
 
 Release 1.1 is **signed off** as commit 3b52f3e, tagged ``v1.1``. Its ``make signoff``
 ran in a clean clone with an empty build folder, rebuilt every stage and ended ``SIGNOFF
 PASS mctf: 29 passed`` with all six own steps passing; ``record`` passed 17 of 17
 against ``runs/signoff.csv``. ``signoff run --release`` on the same build ended
-``SIGNOFF PASS mctf: 29 passed`` with the same figures line. A second clean clone rebuilt every stage from its own empty build folder
-(see The rebuild). The first full build of the release's flow, of commit 8a7c14e, came
+``SIGNOFF PASS mctf: 29 passed`` with the same figures line. A second clean clone
+rebuilt every stage from its own empty build folder and signed off with the same
+figures (see The rebuild). The first full build of the release's flow, of commit 8a7c14e, came
 before, and renewed the record (see The first full build). Release 1.0.1 (96e4b80, tag
 ``v1.0.1``) stays buildable from its tag.
 

@@ -23,17 +23,19 @@ The block is **signed off** as release 1.1, commit 3b52f3e, tagged `v1.1`
 (`runs/release-1.1.rst`). Its `make signoff` ran in a clean clone from an empty
 `build/`, rebuilt every stage in 2 h 45 min and ended `SIGNOFF PASS mctf: 29 passed`
 with all six own steps passing and `record` passing 17 of 17; `signoff run --release`
-on the same build ended `SIGNOFF PASS mctf: 29 passed` with the same figures. A second clean clone rebuilt every stage from its own empty `build/` and signed
-off with the same figures and a final layout that is the same DEF byte for byte.
-Release 1.1 rebuilds the layout
-for hand-off: the outline and every signal pin come from committed files, `scan_en` is
-timed in the `shift` mode through a scripted buffer tree, 127 groups of spare cells are
-placed for metal-only changes, the ECO route routes only the changed nets among the
-kept wires, and M3 keep-outs and end strips at the power grid's via stacks remove the
-cause of the router marker that recurred in release 1.0.1: the release build's
-detailed route ended with no marker. Its LEF has the `SIZE`, pins and obstructions of
-1.0.1's, and its timing models the same arcs (`doc/integration.rst`, Changes from
-release 1.0.1). The RTL is frozen at commit 407dbeb.
+on the same build ended `SIGNOFF PASS mctf: 29 passed` with the same figures. A second
+clean clone rebuilt every stage from its own empty `build/` and signed off with the
+same figures and a final layout that is the same DEF byte for byte.
+
+Release 1.1 rebuilds the layout for hand-off: the outline and every signal pin come
+from committed files, `scan_en` is timed in the `shift` mode through a scripted buffer
+tree, 127 groups of spare cells are placed for metal-only changes, the ECO route routes
+only the changed nets among the kept wires, and M3 keep-outs and end strips at the
+power grid's via stacks remove the cause of the router marker that recurred in release
+1.0.1: the release build's detailed route ended with no marker. Its LEF has the
+`SIZE`, pins and obstructions of 1.0.1's, and its SS `func` timing model the same arcs
+(`doc/integration.rst`, Changes from release 1.0.1). The RTL is frozen at commit
+407dbeb.
 
 Release 1.0.1, commit 96e4b80, tagged `v1.0.1` (`runs/release-1.0.1.rst`), stays
 buildable from its tag; its figures are in the table beside those of 1.1. Figures in
