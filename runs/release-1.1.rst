@@ -361,7 +361,15 @@ picoseconds with the route (``clock-tree.rst`` records how extraction moves leav
 their place on the die). The tree scripts are unchanged;
 the tree trials on the 1.0.1 placement made skew worse at global route and were dropped.
 Hold at FF is +5.3 ps in the release build, on a shift path into
-``u_hist_rx.buffer[348]``; 1.0.1 had +6.4 ps.
+``u_hist_rx.buffer[348]``; 1.0.1 had +6.4 ps. ``make build/paths/func_FF.txt`` (``make
+paths`` for one session) on the release build's sign-off run lists the five worst hold
+endpoints at FF. Their capturing registers are clocked 38.2 to 49.4 ps after the
+launching ones, where release 1.0.1's five were clocked 39 to 61 ps after
+(``release-1.0.1.rst``). The new tree narrowed the spread of these late captures but
+did not remove it. The worst path launches at 175.2 ps and captures at 217.2 ps, 42.0
+ps late, through 30.8 ps of cells, and a common-path credit of 30.9 ps; the four others
+run from ``u_analysis``, ``u_blend`` and ``u_blend.u_lap_luma`` into registers of other
+units, three of them at scan inputs, with 7.0 to 8.5 ps of slack.
 
 Via stack markers
 -----------------
