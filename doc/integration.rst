@@ -143,25 +143,25 @@ join the M9 straps between the rails. Feed every M9 strap from the chip's grid.
    ==============================================  ===================  ========
    figure                                          value                limit
    ==============================================  ===================  ========
-   budget for the grid and supply                  48.49 mW             --
-   typical at full load, cells and macros          30.69 mW             --
-   standard cells, full load                       25.69 mW             --
-   standard cells at idle, share of full load      3.50 mW, 13.6%       15%
-   standard cells at half load, share              14.97 mW, 58.2%      60%
-   static drop, VDD                                5.21 mV, 0.83%       3%
-   static drop, VSS                                7.40 mV, 1.17%       3%
+   budget for the grid and supply                  48.52 mW             --
+   typical at full load, cells and macros          30.72 mW             --
+   standard cells, full load                       25.72 mW             --
+   standard cells at idle, share of full load      3.52 mW, 13.7%       15%
+   standard cells at half load, share              14.99 mW, 58.3%      60%
+   static drop, VDD                                5.02 mV, 0.80%       3%
+   static drop, VSS                                9.26 mV, 1.47%       3%
    ==============================================  ===================  ========
 
-Budget the chip's grid and supply for 48.49 mW a block. This is sign-off's ``power``
+Budget the chip's grid and supply for 48.52 mW a block. This is sign-off's ``power``
 figure, the one at which its ``ir`` check judges the drop. It is the standard cells'
-25.41 mW, the macros' 5.08 mW from their Liberty, and on top of these the
+25.44 mW, the macros' 5.08 mW from their Liberty, and on top of these the
 specification's allowance for the SRAMs, 3 mW for each 256 x 128 macro and 2 mW for
 each 256 x 64 macro at one access per cycle (18.0 mW for the seven). The macros are
 therefore counted twice, once by their activity and once at their full access rate,
 which keeps the figure on the safe side. It is timed at SS only. Dynamic power grows
 with the supply voltage, so expect more at TT and FF, which were not run.
 
-For the typical power of a loaded channel, use 30.69 mW: 25.69 mW of standard cells and
+For the typical power of a loaded channel, use 30.72 mW: 25.72 mW of standard cells and
 5.00 mW of macros from their Liberty, from ``make power-shares`` on the bench's
 full-load run. The idle and half-load shares are of the same standard-cell figure.
 
@@ -172,8 +172,9 @@ takes the steady full-load window, cycles 5,986 to 103,287, after the pipeline h
 filled, and the flow's extraction (``final.spef``). The share of each cause was not
 measured separately.
 
-All figures are from the ``make signoff`` run of release 1.0.1, and equal those of the
-clean build of de214b9. The SRAM macros have a typical view
+All figures are from the ``make signoff`` run of release 1.1, and equal those of its
+rebuild; release 1.0.1 gave a budget of 48.49 mW, 25.69 mW of standard cells at full
+load, idle 13.6%, half load 58.2% and a drop of 0.83% on VDD and 1.17% on VSS. The SRAM macros have a typical view
 only, so their power is an estimate. The drop is the block's own, with every M9 strap
 held at the supply, so the chip's grid adds its drop on top.
 
@@ -195,16 +196,19 @@ delay is inside them.
 
 .. table:: Scan ports in the ``shift`` models, worst bit, clock-to-output at 5 fF
 
-   ======  ====================  ===================  ========================
-   corner  ``scan_in`` setup     ``scan_in`` hold     ``scan_out`` from ``clk``
-   ======  ====================  ===================  ========================
-   SS      134.6 ps              67.3 ps              540.0 to 726.5 ps
-   TT      53.4 ps               79.7 ps              398.0 to 541.5 ps
-   FF      5.5 ps                91.0 ps              321.5 to 439.6 ps
-   ======  ====================  ===================  ========================
+   ======  =================  ================  =========================  =================  ================
+   corner  ``scan_in`` setup  ``scan_in`` hold  ``scan_out`` from ``clk``  ``scan_en`` setup  ``scan_en`` hold
+   ======  =================  ================  =========================  =================  ================
+   SS      122.6 ps           69.3 ps           544.7 to 705.2 ps          525.4 ps           -66.3 ps
+   TT      44.8 ps            80.8 ps           400.7 to 527.9 ps          365.5 ps           -22.7 ps
+   FF      -1.8 ps            91.7 ps           322.8 to 433.6 ps          277.1 ps           8.7 ps
+   ======  =================  ================  =========================  =================  ================
 
 The figures are read from the models that ``make views`` wrote in the ``make signoff``
-run of release 1.0.1.
+run of release 1.1, the worst of rise and fall. Release 1.0.1's models gave 134.6, 53.4
+and 5.5 ps of ``scan_in`` setup, 67.3, 79.7 and 91.0 ps of hold and 540.0 to 726.5,
+398.0 to 541.5 and 321.5 to 439.6 ps from ``clk`` to ``scan_out`` at SS, TT and FF, and
+no ``scan_en`` arcs.
 
 ``scan_en`` is timed in the ``shift`` mode like the other inputs, from the block's pin
 to every ``SE`` pin of the flip-flops and clock gates, so the ``shift`` models carry its
