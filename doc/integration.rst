@@ -72,14 +72,15 @@ latency inside their arcs.
    ======  ===================  ==========  ==========
    corner  insertion delay      mean        skew
    ======  ===================  ==========  ==========
-   SS      253.8 to 327.8 ps    287.1 ps    74.0 ps
-   TT      203.4 to 265.0 ps    228.5 ps    61.6 ps
-   FF      179.1 to 233.6 ps    199.5 ps    54.5 ps
+   SS      253.4 to 325.3 ps    285.8 ps    71.9 ps
+   TT      203.5 to 262.7 ps    227.3 ps    59.3 ps
+   FF      178.5 to 231.5 ps    198.4 ps    53.1 ps
    ======  ===================  ==========  ==========
 
-The figures are from ``make measure`` in the ``make signoff`` run of release 1.0.1
-(``runs/release-1.0.1.rst``), the same as in the clean build of de214b9 that first
-signed the layout off. The macros' clock pins are among the sinks, and their timing
+The figures are from ``make measure`` in the ``make signoff`` run of release 1.1
+(``runs/release-1.1.rst``), the same as in its rebuild. Release 1.0.1 had a mean of
+287.1, 228.5 and 199.5 ps at SS, TT and FF, so a top balanced to 1.0.1 sees the 1.1
+block's registers 1.1 to 1.3 ps earlier on average. The macros' clock pins are among the sinks, and their timing
 view is typical only, so paths through them are estimates.
 
 ``rst_n`` is synchronous to ``clk`` and comes from the chip's reset controller with an

@@ -334,7 +334,8 @@ ends early, and a leaf gate or buffer. Its longest wire runs from the clock pin 
 south edge to the registers under the history pins on the north edge. In the signed
 build (commit de214b9), after its second ECO round, the tree measured 253.8 to 327.8 ps
 at SS with 74.0 ps of skew, a margin of 22 ps on insertion and 6 ps on skew; the split
-leaves' registers are clocked a few ps earlier than the rest. SLVT takes about 15% off
+leaves' registers are clocked a few ps earlier than the rest. In release 1.1 (commit 3b52f3e) it
+measured 253.4 to 325.3 ps with 71.9 ps of skew, margins of 25 and 8 ps. SLVT takes about 15% off
 every stage against LVT, which the insertion budget needs, at the cost of leakage at
 idle.
 
