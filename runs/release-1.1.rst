@@ -71,9 +71,10 @@ Its figures line::
 
 Every figure is within ``record``'s 2% of the first build's, which the record holds, so
 the strips moved no recorded figure beyond it: wire length 723,390 um against 723,037,
-cell area 17,554 um2 against 17,553, timed endpoints 120,330 against 120,322 (the two
-``SE`` pins of one more clock leaf split by the ECO stage, and the flip-flops it moved
-among leaves), hold slack 5.3 ps against 6.0.
+cell area 17,554 um2 against 17,553, timed endpoints 120,330 against 120,322, hold
+slack 5.3 ps against 6.0. The release build's ECO stage split 13 clock leaves where the
+first build's split 12, and the router left no marker to move cells from; the
+endpoint count was not traced further.
 
 Then, on the same build and in the same clone, ``signoff run signoff/mctf.toml -j 8
 --release --out build/signoff-release`` ended::
@@ -277,9 +278,12 @@ except that its 635 pins are ``FIXED`` in place of ``PLACED``. ``check_floorplan
 passed on the 1.1 floorplan and placement, and its self-test caught a pin moved 144 nm
 north. The 1.1 LEF's ``SIZE`` is 302.454 x 153.900 um.
 
-Not run: the comparison of the 1.1 LEF and ``func`` Liberty with those of 1.0.1. The
-views of the 0d809a7 build were not written: its second ECO round was stopped by the
-machine's memory limit while two sign-off runs shared the machine.
+On the release build, ``make check-floorplan`` passed on the floorplan and the global
+placement, pin map, die and core included. The release build's LEF has the ``SIZE``,
+pins and obstructions of the 1.0.1 flow's (see Views against release 1.0.1). In the
+first build those views of the 0d809a7 build were not yet written: its second ECO round
+had been stopped by the machine's memory limit while two sign-off runs shared the
+machine, and it was run again beside the release build.
 
 Scan enable
 -----------
@@ -314,8 +318,7 @@ copy; the earliest is a flip-flop's. The path of least setup slack ends at
 release build. The first build's record gave that path's arrival, 505.5 ps, as the last
 pin's, and 275.5 and 182.2 ps at FF; the table corrects it.
 
-The tree drives 23,956 ``SE`` pins (23,954 in the first build, which split one clock
-leaf fewer) through 1,179 buffers, six to ten deep counting the port buffer. The tree's
+The tree drives 23,956 ``SE`` pins (23,954 in the first build) through 1,179 buffers, six to ten deep counting the port buffer. The tree's
 own four levels are at every pin; the rest are buffers that repair and the clock tree's
 gate copies added below it. The latest pin and the worst transition are at clock gate
 copies' ``SE`` pins, which the tree stage connects to the net of the gate it copies. In
@@ -329,18 +332,20 @@ Spare cells
 127 groups of twelve cells (1,524 cells, 127 of them ``SDFHx1``) and one ``TIELOx1``
 each were placed at global placement (``build/flow/spare_cells.txt``), denser where the
 logic is. ``make measure``, ``make scan-flush`` and the floorplan check each named the
-127 spare flip-flops they left out. Sign-off's ``size``, ``structure``, ``equiv``,
-``lvs``, ``placement`` and ``gatesim`` passed with the spares in the netlist, and no
-check needed a pending row for them.
+127 spare flip-flops they left out, in both builds. Sign-off's ``size``, ``structure``,
+``equiv``, ``lvs``, ``placement`` and ``gatesim`` passed with the spares in the
+netlist, and no check needed a pending row for them. The release build placed the same
+groups at the same places as the first (``spare_cells.txt`` equal byte for byte).
 
 ECO route
 ---------
 
 The ECO stage reads the detailed route untouched with the SPEF of its own extraction
-session, and the ECO route routed only the 203 nets whose pins changed or moved
-(``eco.rst``, Routing only the changed nets, for the trials on the 1.0.1 layout). It
-left no marker and no broken net in 18 minutes, where the whole-design route of the
-1.0.1 clean build took 40 minutes and left one marker.
+session, and the ECO route routes only the nets whose pins changed or moved
+(``eco.rst``, Routing only the changed nets, for the trials on the 1.0.1 layout). In
+the release build it routed 193 nets among 112,836 kept wires and left no marker and no
+open in 15 minutes; in the first build, 203 nets in 18 minutes. The whole-design route
+of the 1.0.1 clean build took 40 minutes and left one marker.
 
 Clock tree
 ----------
