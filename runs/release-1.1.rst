@@ -280,10 +280,10 @@ north. The 1.1 LEF's ``SIZE`` is 302.454 x 153.900 um.
 
 On the release build, ``make check-floorplan`` passed on the floorplan and the global
 placement, pin map, die and core included. The release build's LEF has the ``SIZE``,
-pins and obstructions of the 1.0.1 flow's (see Views against release 1.0.1). In the
-first build those views of the 0d809a7 build were not yet written: its second ECO round
-had been stopped by the machine's memory limit while two sign-off runs shared the
-machine, and it was run again beside the release build.
+pins and obstructions of the 1.0.1 flow's (see Views against release 1.0.1). When the
+first build was recorded, the 0d809a7 build had no views: its second ECO round had been
+stopped by the machine's memory limit while two sign-off runs shared the machine. That
+round and its views were run again beside the release build.
 
 Scan enable
 -----------
