@@ -112,6 +112,7 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    3b52f3e  8          1.1 release, ``--release``      sign-off   +21.6     0         +5.3   0       --          SIGNOFF PASS: 29 passed; 36 min
    3b52f3e  8          rebuild, ``make signoff``       sign-off   +21.6     0         +5.3   0       --          second clean clone: same figures, final DEF byte for byte
    a3ed120  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 8 passed, 0 failed in 18 min
+   4b954d3  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 8 passed, 0 failed in 16 min
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
