@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 only the requirements and the plan. Each finding below was shown with a concrete case,
 the plan was changed, and the last column names the test or run that must show the
 fix. No requirement was eased. A second round of cases, found by reading the plan and
-the requirements, follows the first, and the review of the release 1.1 plan comes last.
+the requirements, follows the first, and the reviews of the release 1.1 and 1.2 plans come last.
 
 First round
 -----------
@@ -147,4 +147,44 @@ route ended with no marker and ``make stack-pins`` passed on its routed database
                   signal pin under it comes back only with the 1.0.1    pins under the stacks' M3 pads are counted in both    stacks' M3 pads, or the route of the 1.0.1
                   placement. The rebuilt placement moves those cells,   layouts. The second ECO round stays as the fallback   database, in ``runs/release-1.1.rst``
                   so a clean 1.1 route cannot show that the fix works.  that runs only when markers remain.
+   ===  ========  ====================================================  ====================================================  ==========================================
+
+Release 1.2 plan
+----------------
+
+Release 1.2 adds chroma bypass (register 0x02 bit 2) as a metal-only change of the
+release 1.1 database, made with its spare cells, and judges it with a sign-off
+configuration of its own, ``mctf_eco1``. A review of its plan found six faults.
+
+.. table::
+
+   ===  ========  ====================================================  ====================================================  ==========================================
+   #    severity  failing case                                          fix                                                   covered by
+   ===  ========  ====================================================  ====================================================  ==========================================
+   U1   serious   The kit has no two-input multiplexer, so the chroma   Every ``prediction0`` cone of the chroma lane is      The chroma bypass bench runs against the
+                  lane's ``prediction0`` select is read in both         traced. Loads of the select move to the new select    model on the ECO netlist, and ``equiv``
+                  polarities. Moving only the loads of one polarity     and loads of its complement to the new complement,    on the ECO database
+                  gives ``D = C | P`` with bypass clear, history valid  about 24 loads in all.
+                  and chroma bypass set: ``C = 80`` and ``P = 10``
+                  give 90, and an output of 85 at gate weight 128,
+                  not 80.
+   U2   serious   A used spare flip-flop keeps its ``spare_`` name.     A spare is a flip-flop whose clock pin is on a tie    ``make scan-flush``, ``make measure``,
+                  Scripts that leave spares out by name then stop the   net, and every project script decides by that. A      ``make check-floorplan`` and ``make
+                  scan flush on its chain, end the floorplan check's    self-test stitches and clocks one spare and requires  scan-enable-arrival`` on the ECO database,
+                  chain early and leave its clock and scan enable pins  it to be counted.                                     each counting the four new flip-flops
+                  out of every figure. Renaming it instead counts as a
+                  removed and an added cell.
+   U3   serious   ``[frozen] layers`` names the layers that must not    Only M8, V8 and M9 are listed. ``base_layers``,       ``frozen`` passing on the ECO database
+                  change. Listing the signal layers fails on the first  ``placement`` and ``nets_rerouted`` hold the
+                  new wire.                                             metal-only claim.
+   U4   serious   Sign-off resolves the design file and the bench       make writes the patched copy under ``build/`` with a  ``signoff run signoff/mctf_eco1.toml
+                  paths from the project root, so a configuration       design file whose paths lead into it from the root,   --only lock,design,bench`` in CI, and the
+                  that names a copy's design file judges the 1.1 RTL    and the bench takes its case folder by plusarg.       new runs failing on the 1.1 RTL
+                  and bench, and misses the new cases. Run inside the
+                  copy, ``lock`` finds no locked limits.
+   U5   minor     Five chains hold 1,449 flip-flops and eleven hold     Each new flip-flop goes into a different chain of     ``make check-floorplan`` on the ECO
+                  1,450. A new flip-flop on a chain of 1,450 makes      1,449, at its place in the chain's clock arrival      database
+                  1,451 against 1,449 and fails the balance check.      order.
+   U6   minor     ``record`` has no rows for ``mctf_eco1``, so the      One ``--record`` run on the first full ECO build,     The release run's ``record`` check
+                  first ECO sign-off fails it.                          committed before the judged run.
    ===  ========  ====================================================  ====================================================  ==========================================

@@ -69,7 +69,8 @@ address and ``tdata[15:0]`` the data. A write to an address not listed is ignore
    =========  =====  =====  ======================================================
    0x00       7      8      frame width in tiles, 8 to 127
    0x01       7      2      frame height in tiles, 2 to 127
-   0x02       2      1      ``[0]`` bypass, ``[1]`` history valid
+   0x02       3      1      ``[0]`` bypass, ``[1]`` history valid, ``[2]`` chroma
+                            bypass (release 1.2)
    0x08       8      0      inverse noise, level 0 luma
    0x09       8      0      inverse noise, level 0 chroma
    0x0A       8      0      inverse noise, level 1 luma
@@ -80,6 +81,13 @@ address and ``tdata[15:0]`` the data. A write to an address not listed is ignore
    =========  =====  =====  ======================================================
 
 Writes take effect from the first tile whose first beat is accepted after the packet.
+
+Bit 2 of register 0x02, chroma bypass, is new in release 1.2 and resets to 0. With
+bypass clear and history valid, setting it passes every chroma band unfiltered, so the
+output chroma equals the input chroma and the chroma history written back is the
+current chroma. Luma is filtered as before. With bypass set or history not valid the
+bit has no effect. It changes no request, write-back packet, order or rate. Release
+1.1 ignores the bit.
 A frame smaller than 8 x 2 tiles is outside the specification: the history request of
 a new frame's first tile can then reach tiles of the previous frame that are still in
 the pipeline, and the result depends on timing. The block does not hang in that case.

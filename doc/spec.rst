@@ -139,6 +139,14 @@ inverse noise level ``n`` and the gate table ``gate``:
 With bypass set, or history not valid, ``out = C``. A weight of 0 keeps history, and a
 weight of 255 moves it to within one part in 256 of the input.
 
+Release 1.2 adds chroma bypass (register 0x02 bit 2). With bypass clear, history valid
+and chroma bypass set, ``out = C`` in every chroma band at every level, while luma
+blends as above. The output chroma then equals the input chroma exactly, and the
+chroma history written back is the tile's current chroma bands. With bypass set or
+history not valid, chroma bypass changes nothing. Like every register, it is copied
+with the tile's configuration at each stage, so it applies from the first tile whose
+first beat is accepted after the packet.
+
 Synthesis
 ~~~~~~~~~
 
