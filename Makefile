@@ -464,3 +464,6 @@ stack-pins-selftest:
 .PHONY: bench-selftest
 bench-selftest:
 	scripts/bench_selftest.sh build/bench-selftest
+
+# Release 1.2 chroma bypass
+include eco/chroma_bypass/patch.mk
