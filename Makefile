@@ -308,7 +308,7 @@ ci-flow:
 
 test:
 	@passed=0; failed=0; \
-	for step in model-test ci-checks bench-selftest formal formal-selftest ci-flow xcheck-rtl xcheck-selftest; do \
+	for step in model-test ci-checks bench-selftest formal formal-selftest ci-flow xcheck-rtl xcheck-selftest eco1-ci; do \
 	  echo "test: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: $$step failed"; fi; \
 	done; \

@@ -118,6 +118,59 @@ With ``+fail_limit=1000`` the copy fails the bound on all 48 tiles, each search 
 Its rate is 414 output pixels per 1,000 cycles, above the 400 that the rate figure
 requires, so at S = 8 only the bound catches the slower chain.
 
+Chroma bypass runs (release 1.2)
+--------------------------------
+
+Release 1.2 adds chroma bypass (register 0x02 bit 2) as a metal-only change, so the
+release 1.1 RTL, model and bench stay as they are and the change is a set of patches in
+``eco/chroma_bypass/``: ``rtl.patch``, ``model.patch`` (model, tests and vector
+generator) and ``tb.patch``. ``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/``
+to ``build/eco1/src/``, applies the patches and writes ``build/eco1/design.json``, whose
+sources lead from the project root into the copy. Sign-off reads that file through
+``signoff/mctf_eco1.toml``. The copy is rebuilt only when a patch or a source changes.
+
+The patched bench takes its case folder from ``+cases=DIR`` (default ``tests/cases``),
+so the eight runs above read their vectors as before. Three runs are added, with
+vectors in ``tests/cases/chroma_bypass/`` written by the patched generator
+(``make eco1-cases``).
+
+.. table:: Chroma bypass runs (``build/eco1/design.json``)
+
+   ==================  ================================================  ==================================================
+   run                 input                                             sinks and DMA
+   ==================  ================================================  ==================================================
+   ``chroma_switch``   a frame with history not valid, then seven tiles  as ``workload``
+                       with history valid at full rate, with packets
+                       that set, clear, set and clear bit 2 before
+                       tiles 1 to 4 and set it again before tile 6
+   ``chroma_ignored``  six tiles with bit 2 set, first with history not  as ``bypass``
+                       valid, then with bypass set and history valid,
+                       then with bypass set alone
+   ``chroma_reset``    four tiles with bit 2 set against the zero        as ``workload``
+                       history of a new block, a reset while the second
+                       tile goes out, then a packet in the first cycle
+                       after reset and three tiles with bit 2 clear
+   ==================  ================================================  ==================================================
+
+In ``chroma_switch`` the chroma of tiles 1, 3 and 6 of the second frame leaves exactly
+as it came in, and the chroma history written back is their current chroma bands,
+while luma is filtered. Every other filtered tile has its chroma filtered too. The
+generator refuses a run in which this does not hold. The history written by the first
+frame is not zero, which matters because a select that reads ``C | P`` in place of
+``C`` gives the right answer against zero history. Bit 2's reset value cannot be seen
+at the ports: filtering after a reset needs a write of register 0x02, and that write
+also sets bit 2. ``chroma_reset`` therefore shows that filtering resumes after the
+reset, with the tiles in flight at the reset discarded.
+
+``make eco1-bench-selftest`` builds the patched bench on the patched RTL, where the
+three runs must pass, and on the release 1.1 RTL, where ``chroma_switch`` and
+``chroma_reset`` must fail on a compared output pixel or write-back beat and
+``chroma_ignored`` must pass, because release 1.1 ignores bit 2. ``make test`` runs it.
+``make eco1-bench-netlist-selftest`` does the same for ``chroma_switch`` and
+``chroma_ignored`` on the release 1.1 final netlist (``GATE_NETLIST``, default
+``build/flow/final.v``), and ``make eco1-bench-netlist ECO1_NETLIST=FILE`` runs the
+three new runs on the ECO netlist, where each must pass.
+
 Running the bench
 -----------------
 

@@ -156,7 +156,8 @@ lock,design,bench,coverage,mutants`, the flow through global placement (without 
 timing-driven pass) with the floorplan check, the via stack keep-out check, their
 self-tests and `signoff run --early` on the placed database, the bench's coarse-search
 bound against a slowed copy of the RTL (`make bench-selftest`), the proofs about the two mutant survivors (`make formal`) and their
-self-test, and the four-state check of the RTL with its self-test. It ends with a line
+self-test, the four-state check of the RTL with its self-test, and the chroma bypass
+steps of release 1.2 (`make eco1-ci`). It ends with a line
 `test: N passed, N failed`.
 
 The full flow is `make final`: it runs every stage and the two ECO stages after the
@@ -186,6 +187,17 @@ survivors with SymbiYosys and Yices (about 2.5 minutes), and `make formal-selfte
 shows each of them failing on a bad input (`runs/mutants-survivors.rst`). `build/` is
 a work folder and is never committed.
 
+Release 1.2's chroma bypass is a set of patches in `eco/chroma_bypass/` that make
+applies to a copy of the sources, so the release 1.1 RTL, model and bench stay as they
+are. `make eco1-src` writes the patched copy `build/eco1/src/` and its design file
+`build/eco1/design.json`, `make eco1-synth` synthesizes the patched RTL with
+`flow/synth.tcl` into `build/eco1/synth/`, `make eco1-model-test` runs the patched
+model's tests and compares every vector file with it, and `make eco1-bench-selftest`
+shows the new bench runs passing on the patched RTL and failing on the 1.1 RTL. The
+sign-off configuration of the change is `signoff/mctf_eco1.toml`, and `make eco1-ci`
+runs the steps above with its `lock`, `design` and `bench` checks (`doc/bench.rst`,
+Chroma bypass runs).
+
 Besides the tools named above, the own steps use Icarus Verilog (`iverilog`, which
 `scripts/xcheck.sh` installs from Debian when it is missing) and ImageMagick for `make picture`.
 
@@ -197,7 +209,8 @@ Besides the tools named above, the own steps use Icarus Verilog (`iverilog`, whi
 | `tb/` | the top-level bench, the scan flush bench, the activity wrapper and the SRAM and clock-gate models |
 | `formal/` | proofs about the mutant survivors and the script that writes their mutated RTL copies |
 | `model/` | the reference model, its tests and the vector generator |
-| `tests/cases/` | bench vectors written by `model/gen_cases.py` |
+| `tests/cases/` | bench vectors written by `model/gen_cases.py`, in `chroma_bypass/` by its patched copy |
+| `eco/chroma_bypass/` | release 1.2's RTL, model and bench patches and their make rules |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the Tcl flow, stage by stage |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
