@@ -113,6 +113,10 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    3b52f3e  8          rebuild, ``make signoff``       sign-off   +21.6     0         +5.3   0       --          second clean clone: same figures, final DEF byte for byte
    a3ed120  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 8 passed, 0 failed in 18 min
    4b954d3  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 8 passed, 0 failed in 16 min
+   d7182ac  8          ``make eco1-synth``             synthesis  --        --        --     --      14,681      patched RTL: 108,497 cells, 23,199 flops; ``chroma-bypass-patch.rst``
+   d7182ac  8          ``mctf_eco1`` bench             sign-off   --        --        --     --      --          lock, design, bench pass; 11 of 11 runs
+   d7182ac  8          ``mctf_eco1`` mutants           sign-off   --        --        --     --      --          99.4% lines, 98.6% branches; mutants 29 of 30, 19 of 20
+   d7182ac  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 9 passed, 0 failed in 20 min (eco1-ci added)
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -150,3 +154,6 @@ Records:
   the worst paths and the fingerprints that leave comments out.
 * ``spare-cells.rst``: the spare cells placed at global placement, the stages and
   scripts that leave them out, and the bad inputs that each script failed.
+* ``chroma-bypass-patch.rst``: the patched RTL's synthesis, the ``mctf_eco1`` bench,
+  coverage and mutants, and the chroma bypass runs failing on the release 1.1 RTL and
+  netlist.
