@@ -16,8 +16,6 @@ def main():
     parser.add_argument("copy", help="the patched copy, relative to the project root")
     parser.add_argument("--runs", nargs="*", default=[], metavar="PLUSARGS",
                         help="bench runs added after the release 1.1 runs")
-    parser.add_argument("--only-runs", action="store_true",
-                        help="keep only the added runs")
     parser.add_argument("--out", required=True, help="design file to write")
     args = parser.parse_args()
 
@@ -38,8 +36,7 @@ def main():
     design["model"] = moved(design["model"])
 
     # Add the new runs
-    runs = [] if args.only_runs else design["bench"]["plusargs"]
-    design["bench"]["plusargs"] = runs + args.runs
+    design["bench"]["plusargs"] = design["bench"]["plusargs"] + args.runs
     count = len(design["bench"]["plusargs"])
     if count > 12:
         sys.exit("design_file: %d bench runs, sign-off takes at most 12" % count)
