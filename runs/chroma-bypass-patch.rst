@@ -53,11 +53,11 @@ equivalent (``mutants-survivors.rst``). No mutant of this draw falls in the patc
 so none needed a better test.
 
 A second draw (``--seed 2``), which sign-off does not judge, caught 24 of 30 over all
-modules, below the 26 required, and 19 of 20 in control logic. Its eight survivors
+modules, below the 26 required, and 18 of 20 in control logic. Its eight survivors
 are all in release 1.1 logic, among them two unit clock-gate enables (``motion_en``,
 ``blend_gate_en``), a clock gate's ``SE`` pin and two request counters' top bits. The
 same draw on the release 1.1 configuration (``signoff/mctf.toml --only mutants --seed
-2``) gave the same 24 of 30 and the same eight survivors, so the patch neither adds
+2``) gave the same 24 and 18 caught and the same eight survivors, so the patch neither adds
 nor removes one. None of that draw falls in the patch either.
 
 Self-tests of the new runs
