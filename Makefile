@@ -16,12 +16,22 @@ KLAYOUT := klayout -zz
 SIGNOFF := signoff run signoff/mctf.toml -j 8
 B := $(BUILD_DIR)
 
+# The own steps judge the final database, netlist, parasitics and views in FINAL_DIR, and
+# take the bench from SOURCE_ROOT and the RTL file list from DESIGN_FILE. For the ECO
+# database: FINAL_DIR=build/eco1/flow SOURCE_ROOT=build/eco1/src DESIGN_FILE=build/eco1/design.json.
+# Their work folders then sit beside FINAL_DIR, and the Liberty copies stay in $(B)/lib.
+FINAL_DIR ?= $(B)
+SOURCE_ROOT ?= .
+DESIGN_FILE ?= design.json
+OWN_DIR := $(if $(filter $(B),$(FINAL_DIR)),build,$(patsubst %/,%,$(dir $(FINAL_DIR))))
+SOURCE_PREFIX := $(if $(filter .,$(SOURCE_ROOT)),,$(SOURCE_ROOT)/)
+
 CONFIG := flow/config.tcl flow/load.tcl
 SDC := constraints/mctf_func.sdc constraints/mctf_shift.sdc
 
 .PHONY: all synth floorplan gplace place cts groute route eco eco_route eco_route2 final views picture signoff early ci-flow \
-  scan-enable-arrival paths \
-  ci-checks model-test rate formal formal-selftest test check-floorplan check-floorplan-selftest views-check \
+  scan-enable-arrival scan-enable-arrival-selftest paths \
+  ci-checks model-test rate formal formal-selftest test check-floorplan check-floorplan-selftest check-floorplan-final views-check \
   views-check-selftest compare-views compare-views-selftest clean FORCE
 all: final views
 
@@ -201,37 +211,41 @@ $(B)/views/.done: $(B)/final.odb $(B)/final.spef $(B)/final.gds $(CONFIG) flow/v
 $(B)/final.gds: $(B)/final.odb ;
 
 # Compare the LEF abstract with the GDS, and require every timed port's arcs in each timing model
-ARC_CHECK = python3 scripts/check_view_arcs.py --views $(B)/views --netlist $(B)/views/mctf.v
-ABSTRACT_CHECK = $(PYTHON_EXE) scripts/check_abstract.py --lef $(B)/views/mctf.lef --gds $(B)/views/mctf.gds \
+ARC_CHECK = python3 scripts/check_view_arcs.py --views $(FINAL_DIR)/views --netlist $(FINAL_DIR)/views/mctf.v
+ABSTRACT_CHECK = $(PYTHON_EXE) scripts/check_abstract.py --lef $(FINAL_DIR)/views/mctf.lef --gds $(FINAL_DIR)/views/mctf.gds \
   --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-views-check: $(B)/views/.done
-	$(ABSTRACT_CHECK) 2>&1 | tee $(B)/views_check.log
-	$(ARC_CHECK) 2>&1 | tee $(B)/views_arcs.log
+views-check: $(FINAL_DIR)/views/.done
+	$(ABSTRACT_CHECK) 2>&1 | tee $(FINAL_DIR)/views_check.log
+	$(ARC_CHECK) 2>&1 | tee $(FINAL_DIR)/views_arcs.log
 
 # Move one pin, shrink the outline and drop the M8 obstruction in copies, and require each to fail
 # Remove one arc from a copy of three timing models, and require each to fail
-views-check-selftest: $(B)/views/.done
-	$(ABSTRACT_CHECK) --selftest $(B)/views_selftest 2>&1 | tee $(B)/views_check_selftest.log
-	$(ARC_CHECK) --selftest $(B)/views_arcs_selftest 2>&1 | tee $(B)/views_arcs_selftest.log
+views-check-selftest: $(FINAL_DIR)/views/.done
+	$(ABSTRACT_CHECK) --selftest $(FINAL_DIR)/views_selftest 2>&1 | tee $(FINAL_DIR)/views_check_selftest.log
+	$(ARC_CHECK) --selftest $(FINAL_DIR)/views_arcs_selftest 2>&1 | tee $(FINAL_DIR)/views_arcs_selftest.log
 
 # Differences from an earlier release's views: LEF size, pins and obstructions, and the SS
 # func timing model's ports, arc types and values, and the hold delay cells on each input's
-# chain in the two netlists. OLD_VIEWS names the earlier views folder.
+# chain in the two netlists. OLD_VIEWS names the earlier views folder. SAME_INTERFACE=1
+# also fails the step when the LEF size, a pin, an obstruction, a port or an arc type differs.
 OLD_VIEWS ?=
-COMPARE_VIEWS = python3 scripts/compare_views.py --old-lef $(OLD_VIEWS)/mctf.lef --new-lef $(B)/views/mctf.lef \
-  --old-lib $(OLD_VIEWS)/mctf_func_ss.lib --new-lib $(B)/views/mctf_func_ss.lib \
-  --old-netlist $(OLD_VIEWS)/mctf.v --new-netlist $(B)/views/mctf.v
-compare-views: $(B)/views/.done
+SAME_INTERFACE ?= 0
+COMPARE_VIEWS = python3 scripts/compare_views.py --old-lef $(OLD_VIEWS)/mctf.lef --new-lef $(FINAL_DIR)/views/mctf.lef \
+  --old-lib $(OLD_VIEWS)/mctf_func_ss.lib --new-lib $(FINAL_DIR)/views/mctf_func_ss.lib \
+  --old-netlist $(OLD_VIEWS)/mctf.v --new-netlist $(FINAL_DIR)/views/mctf.v
+compare-views: $(FINAL_DIR)/views/.done
 	@test -n "$(OLD_VIEWS)" || { echo "compare-views: set OLD_VIEWS to the earlier release's views folder"; exit 1; }
-	$(COMPARE_VIEWS) --report $(B)/compare_views.txt 2>&1 | tee $(B)/compare_views.log
+	$(COMPARE_VIEWS) --report $(FINAL_DIR)/compare_views.txt $(if $(filter 1,$(SAME_INTERFACE)),--require-same-interface) \
+	  2>&1 | tee $(FINAL_DIR)/compare_views.log
 
 # Plant a moved pin, a grown SIZE, a dropped obstruction, a changed arc type, a raised value and
-# a delay cell made a buffer in copies of this build's views, and require each to be found
-compare-views-selftest: $(B)/views/.done
-	python3 scripts/compare_views.py --old-lef $(B)/views/mctf.lef --new-lef $(B)/views/mctf.lef \
-	  --old-lib $(B)/views/mctf_func_ss.lib --new-lib $(B)/views/mctf_func_ss.lib \
-	  --old-netlist $(B)/views/mctf.v --new-netlist $(B)/views/mctf.v \
-	  --selftest $(B)/compare_views_selftest 2>&1 | tee $(B)/compare_views_selftest.log
+# a delay cell made a buffer in copies of this build's views, and require each to be found and
+# the interface check to fail on the first four only
+compare-views-selftest: $(FINAL_DIR)/views/.done
+	python3 scripts/compare_views.py --old-lef $(FINAL_DIR)/views/mctf.lef --new-lef $(FINAL_DIR)/views/mctf.lef \
+	  --old-lib $(FINAL_DIR)/views/mctf_func_ss.lib --new-lib $(FINAL_DIR)/views/mctf_func_ss.lib \
+	  --old-netlist $(FINAL_DIR)/views/mctf.v --new-netlist $(FINAL_DIR)/views/mctf.v \
+	  --selftest $(FINAL_DIR)/compare_views_selftest 2>&1 | tee $(FINAL_DIR)/compare_views_selftest.log
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -257,10 +271,17 @@ build/paths/%.txt: $(PATHS_RUN)/report.json scripts/worst_paths.tcl
 
 # Depth of the scan enable tree, its latest and earliest edge at the SE pins and its worst
 # transition, in the shift mode at SS and FF
-scan-enable-arrival: $(B)/final.odb $(B)/final.spef | $(B)/lib/.unpacked
+scan-enable-arrival: $(FINAL_DIR)/final.odb $(FINAL_DIR)/final.spef | $(B)/lib/.unpacked
 	for corner in slow fast; do \
-	  SCAN_ENABLE_CORNER=$$corner $(OPENROAD) scripts/scan_enable_arrival.tcl 2>&1 | tee $(B)/scan_enable_arrival_$$corner.log; \
+	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DIR=$(FINAL_DIR) $(OPENROAD) scripts/scan_enable_arrival.tcl 2>&1 | \
+	    tee $(FINAL_DIR)/scan_enable_arrival_$$corner.log; \
 	done
+
+# Use a spare flip-flop on the clock tree's database in memory, and require its SE pin to be
+# counted, and a failure when its SE stays tied
+scan-enable-arrival-selftest: $(B)/cts.odb | $(B)/lib/.unpacked
+	SCAN_ENABLE_SELFTEST=1 SCAN_ENABLE_STAGE=cts SCAN_ENABLE_CORNER=slow $(OPENROAD) scripts/scan_enable_arrival.tcl 2>&1 | \
+	  tee $(B)/scan_enable_arrival_selftest.log
 
 # README picture of the units and record picture of the clock nets
 GUI := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit
@@ -276,6 +297,11 @@ check-floorplan: $(B)/floorplan.odb $(B)/gplace.odb
 
 check-floorplan-selftest: $(B)/gplace.odb
 	$(PYROAD) scripts/check_floorplan.py --stage placed --selftest $(B)/gplace.odb
+
+# The same checks on a final database: outline, macros, pins against the pin map, supplies,
+# routing layers, and chains balanced within one flip-flop
+check-floorplan-final: $(FINAL_DIR)/final.odb
+	$(PYROAD) scripts/check_floorplan.py --stage final $(FINAL_DIR)/final.odb 2>&1 | tee $(FINAL_DIR)/check_floorplan_final.log
 
 # Constraints and taps on the placed design
 early: $(B)/gplace.odb
@@ -350,13 +376,13 @@ FORCE:
 MEASURE_CORNERS := slow typical fast
 .PHONY: measure measure-selftest
 
-measure: $(B)/final.odb $(B)/lib/.unpacked-typical
-	@mkdir -p $(B)/measure
+measure: $(FINAL_DIR)/final.odb $(B)/lib/.unpacked-typical
+	@mkdir -p $(FINAL_DIR)/measure
 	@failed=0; \
-	$(PYROAD) scripts/measure_layout.py $(B)/final.odb 2>&1 | tee $(B)/measure/layout.log || failed=1; \
+	$(PYROAD) scripts/measure_layout.py $(FINAL_DIR)/final.odb 2>&1 | tee $(FINAL_DIR)/measure/layout.log || failed=1; \
 	for corner in $(MEASURE_CORNERS); do \
-	  MEASURE_CORNER=$$corner MEASURE_DB=$(B)/final.odb MEASURE_SPEF=$(B)/final.spef \
-	    $(OPENROAD) scripts/measure_clock.tcl 2>&1 | tee $(B)/measure/clock_$$corner.log || failed=1; \
+	  MEASURE_CORNER=$$corner MEASURE_DB=$(FINAL_DIR)/final.odb MEASURE_SPEF=$(FINAL_DIR)/final.spef \
+	    $(OPENROAD) scripts/measure_clock.tcl 2>&1 | tee $(FINAL_DIR)/measure/clock_$$corner.log || failed=1; \
 	done; \
 	test $$failed -eq 0
 
@@ -377,16 +403,17 @@ measure-selftest: $(B)/gplace.odb $(B)/cts.odb
 .PHONY: scan-flush scan-flush-selftest power-shares power-shares-selftest
 
 # Gate-level runs read the final netlist and parasitics unless told otherwise
-GATE_DIR ?= build/gatelevel
-GATE_NETLIST ?= $(B)/final.v
-GATE_SPEF ?= $(B)/final.spef
+GATE_DIR ?= $(OWN_DIR)/gatelevel
+GATE_NETLIST ?= $(FINAL_DIR)/final.v
+GATE_SPEF ?= $(FINAL_DIR)/final.spef
 # GATE_ODB=placed.odb stands in for the SPEF before routing, with wire estimates from placement
 GATE_PARASITICS = $(if $(GATE_ODB),--odb $(GATE_ODB),--spef $(GATE_SPEF))
 GATE_LIBS := $(addprefix $(B)/lib/,$(patsubst %.gz,%,$(filter %_SS_nldm_211120.lib.gz %_SS_nldm_220122.lib.gz %_SS_nldm_220123.lib,$(LIB_NAMES))))
-BENCH_FILES := tb/mctf_tb_stream_check.sv tb/mctf_tb_dma.sv tb/mctf_tb.sv tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-POWER_CASES := $(foreach run,workload half idle,$(wildcard tests/cases/$(run)/*.hex))
+BENCH_FILES := $(addprefix $(SOURCE_PREFIX),tb/mctf_tb_stream_check.sv tb/mctf_tb_dma.sv tb/mctf_tb.sv \
+  tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
+POWER_CASES := $(foreach run,workload half idle,$(wildcard $(SOURCE_PREFIX)tests/cases/$(run)/*.hex))
 
-$(B)/final.v $(B)/final.spef: $(B)/final.odb ;
+$(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef: $(FINAL_DIR)/final.odb ;
 
 # Keep the cells' inner nets out of activity traces, so that only their pins are recorded
 GATE_TRACE_PINS_ONLY = /^module / { delete ports } \
@@ -412,21 +439,27 @@ $(GATE_DIR)/cells.v: $(B)/lib/.unpacked tb/models/ICGx1_ASAP7_75t_R.v
 
 # Shift walking and random patterns through every chain of the netlist
 scan-flush: $(GATE_NETLIST) $(GATE_DIR)/cells.v
-	scripts/scan_flush.py $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --work $(GATE_DIR)/scan-flush
+	scripts/scan_flush.py $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --source $(SOURCE_ROOT) --work $(GATE_DIR)/scan-flush
 
-# Break one chain in a copy, once by a constant SI and once by swapping two SI nets
+# Break one chain in a copy, once by a constant SI and once by swapping two SI nets. Then use
+# a spare flip-flop at the head of the shortest chain in a copy, which must pass the flush
+# with its clock on the first flip-flop's leaf net and fail it with its clock left tied.
+SCAN_FLUSH_SELFTEST = scripts/scan_flush.py $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --source $(SOURCE_ROOT)
 scan-flush-selftest: $(GATE_NETLIST) $(GATE_DIR)/cells.v
-	scripts/scan_flush.py $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --work $(GATE_DIR)/scan-flush-constant --selftest constant
-	scripts/scan_flush.py $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --work $(GATE_DIR)/scan-flush-swap --selftest swap
+	$(SCAN_FLUSH_SELFTEST) --work $(GATE_DIR)/scan-flush-constant --selftest constant
+	$(SCAN_FLUSH_SELFTEST) --work $(GATE_DIR)/scan-flush-swap --selftest swap
+	$(SCAN_FLUSH_SELFTEST) --work $(GATE_DIR)/scan-flush-spare --selftest spare
+	$(SCAN_FLUSH_SELFTEST) --work $(GATE_DIR)/scan-flush-spare-tied --selftest spare-tied
 
 # Four-state check of the control outputs after reset, on the RTL and on the netlist
 .PHONY: xcheck xcheck-rtl xcheck-selftest
-XCHECK_DIR ?= build/xcheck
+XCHECK_DIR ?= $(OWN_DIR)/xcheck
 
 xcheck: $(GATE_NETLIST) $(GATE_DIR)/cells.v
 	@failed=0; \
-	scripts/xcheck.sh rtl --work $(XCHECK_DIR)/rtl || failed=1; \
-	scripts/xcheck.sh netlist --netlist $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --work $(XCHECK_DIR)/netlist || failed=1; \
+	scripts/xcheck.sh rtl --design $(DESIGN_FILE) --source $(SOURCE_ROOT) --work $(XCHECK_DIR)/rtl || failed=1; \
+	scripts/xcheck.sh netlist --netlist $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --source $(SOURCE_ROOT) \
+	  --work $(XCHECK_DIR)/netlist || failed=1; \
 	test $$failed -eq 0
 
 # The RTL run alone, with its self-test, for CI
@@ -438,8 +471,9 @@ xcheck-selftest:
 	scripts/xcheck.sh selftest --work $(XCHECK_DIR)/selftest
 
 # Activity of the workload, half and idle runs over their windows
-$(GATE_DIR)/power/windows.txt: $(GATE_NETLIST) $(GATE_DIR)/cells.v $(BENCH_FILES) tb/mctf_tb_activity.sv $(POWER_CASES) scripts/power_shares.sh
-	scripts/power_shares.sh simulate --netlist $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --work $(@D)
+$(GATE_DIR)/power/windows.txt: $(GATE_NETLIST) $(GATE_DIR)/cells.v $(BENCH_FILES) $(SOURCE_PREFIX)tb/mctf_tb_activity.sv $(POWER_CASES) \
+  scripts/power_shares.sh
+	scripts/power_shares.sh simulate --netlist $(GATE_NETLIST) --cells $(GATE_DIR)/cells.v --source $(SOURCE_ROOT) --work $(@D)
 
 # Idle and half-load standard-cell power at SS as shares of full load
 power-shares: $(GATE_DIR)/power/windows.txt $(if $(GATE_ODB),$(GATE_ODB),$(GATE_SPEF))

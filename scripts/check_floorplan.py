@@ -6,6 +6,8 @@ import sys
 
 import odb
 
+import spares
+
 WEST_GROUP = ["u_cur0_y", "u_cur0_c", "u_cur1", "u_lvl2"]
 EAST_GROUP = ["u_hist1", "u_hist0_y", "u_hist0_c"]
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -21,9 +23,11 @@ RELEASED_CORE = (2.160, 2.160, 300.294, 151.740)
 class Check:
     def __init__(self, quiet=False):
         self.failures = []
+        self.details = {}
         self.quiet = quiet
 
     def expect(self, condition, name, detail=""):
+        self.details[name] = detail
         if not condition:
             self.failures.append(f"{name}: {detail}")
         if not self.quiet:
@@ -343,13 +347,14 @@ def driver_through_buffers(net):
 
 
 def check_scan(check, block, stage, chains):
-    # Leave out the spare flip-flops, which have every input tied and belong on no chain
-    spare_prefix = "spare_"
+    # Leave out the spare flip-flops, whose clock pins are on tie nets and which belong on no
+    # chain. A used spare keeps its name and counts like any other flip-flop.
+    ties = spares.tie_nets(block)
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-    spares = [inst for inst in flops if inst.getName().startswith(spare_prefix)]
-    flops = [inst for inst in flops if not inst.getName().startswith(spare_prefix)]
+    spare_flops = [inst for inst in flops if spares.spare_flop(inst, ties)]
+    flops = [inst for inst in flops if not spares.spare_flop(inst, ties)]
     if not check.quiet:
-        print(f"check_floorplan: {len(flops)} scan flops, {len(spares)} spare flip-flops left out")
+        print(f"check_floorplan: {len(flops)} scan flops, {len(spare_flops)} spare flip-flops left out")
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"^(DFF|DH|DL|SDFL)", inst.getMaster().getName())]
     check.expect(flops and not plain, "every flip-flop is a scan flip-flop", f"{len(flops)} SDFH, {len(plain)} other")
 
@@ -358,7 +363,7 @@ def check_scan(check, block, stage, chains):
     sources = {}
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if master.startswith(("SDFH", "ICG")) and not inst.getName().startswith(spare_prefix):
+        if master.startswith("ICG") or (master.startswith("SDFH") and not spares.spare_flop(inst, ties)):
             net = inst.findITerm("SE").getNet()
             if net is None:
                 source = None
@@ -381,6 +386,7 @@ def check_scan(check, block, stage, chains):
         net = port.getNet() if port is not None else None
         length = 0
         ended = False
+        stop = ""
         while net is not None and length <= len(flops):
             loads = fanout_through_buffers(net)
             scan_loads = [inst for pin, inst in loads if pin == "SI"]
@@ -391,12 +397,16 @@ def check_scan(check, block, stage, chains):
             if len(scan_loads) != 1:
                 break
             flop = scan_loads[0]
-            if flop.getName() in visited or flop.getName().startswith(spare_prefix):
+            if flop.getName() in visited:
+                stop = f", {flop.getName()} reached twice"
+                break
+            if spares.spare_flop(flop, ties):
+                stop = f", stops at {flop.getName()}, whose clock is on a tie net"
                 break
             visited[flop.getName()] = chain
             length += 1
             net = flop.findITerm("QN").getNet()
-        check.expect(ended, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}]", f"{length} flip-flops")
+        check.expect(ended, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}]", f"{length} flip-flops{stop}")
         lengths.append(length)
     missing = [inst.getName() for inst in flops if inst.getName() not in visited]
     check.expect(not missing, "every scan flop on a chain", f"{len(missing)} left, e.g. {', '.join(missing[:3])}")
@@ -413,12 +423,45 @@ def run_checks(block, settings, stage, quiet=False):
     check_supplies(check, block)
     check_routing_layers(check, block)
     check_scan(check, block, stage, int(settings.get("scan_chains", "16")))
-    return check.failures
+    return check
+
+
+def stitch_spare(block, spare, chain, clocked):
+    """Put a spare flip-flop at the head of a chain, as an ECO would, and return its undo.
+
+    SI takes the chain's first net and QN feeds the first flip-flop's SI. SE joins that
+    flip-flop's scan enable net, and CLK its clock net when clocked, else stays tied."""
+    port_net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    head = next(inst for pin, inst in fanout_through_buffers(port_net) if pin == "SI")
+    head_input = head.findITerm("SI")
+    chain_net = head_input.getNet()
+    tie = spare.findITerm("CLK").getNet()
+    link = odb.dbNet.create(block, f"{spare.getName()}_selftest_qn")
+    moves = [("SI", chain_net), ("SE", head.findITerm("SE").getNet())]
+    if clocked:
+        moves.append(("CLK", head.findITerm("CLK").getNet()))
+    for pin, net in moves:
+        spare.findITerm(pin).disconnect()
+        spare.findITerm(pin).connect(net)
+    spare.findITerm("QN").connect(link)
+    head_input.disconnect()
+    head_input.connect(link)
+
+    def undo():
+        head_input.disconnect()
+        head_input.connect(chain_net)
+        for pin, _ in moves:
+            spare.findITerm(pin).disconnect()
+            spare.findITerm(pin).connect(tie)
+        spare.findITerm("QN").disconnect()
+        odb.dbNet.destroy(link)
+    return head, undo
 
 
 def selftest(block, settings, stage):
     """Damage the design in memory and require the checks to notice."""
-    if run_checks(block, settings, stage, quiet=True):
+    base = run_checks(block, settings, stage, quiet=True)
+    if base.failures:
         print("check_floorplan: selftest needs a database that passes")
         return 1
     caught = 0
@@ -426,28 +469,54 @@ def selftest(block, settings, stage):
     macro = macros_by_wrapper(block)["u_lvl2"]
     macro.setPlacementStatus("PLACED")
     macro.setOrient("R0")
-    failures = run_checks(block, settings, stage, quiet=True)
+    failures = run_checks(block, settings, stage, quiet=True).failures
     print(f"check_floorplan: selftest, u_lvl2 in R0: {failures[:2]}")
     caught += any("mirrored about x" in failure for failure in failures)
     macro.setOrient("MX")
     macro.setPlacementStatus("FIRM")
 
+    ties = spares.tie_nets(block)
     flop = next(inst for inst in block.getInsts()
-                if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_"))
+                if inst.getMaster().getName().startswith("SDFH") and not spares.spare_flop(inst, ties))
     scan_input = flop.findITerm("SI")
     net = scan_input.getNet()
     scan_input.disconnect()
-    failures = run_checks(block, settings, stage, quiet=True)
+    failures = run_checks(block, settings, stage, quiet=True).failures
     print(f"check_floorplan: selftest, {flop.getName()}/SI cut: {failures[:2]}")
     caught += any(failure.startswith("chain ") or "every scan flop" in failure for failure in failures)
     scan_input.connect(net)
 
     die = block.getDieArea()
     block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 54, die.yMax()))
-    failures = run_checks(block, settings, stage, quiet=True)
+    failures = run_checks(block, settings, stage, quiet=True).failures
     print(f"check_floorplan: selftest, die 54 nm wider: {failures[:2]}")
     caught += any(failure.startswith("die equals the released outline") for failure in failures)
     block.setDieArea(die)
+
+    # Use one spare flip-flop at the head of the shortest chain, then with its clock left
+    # tied, then at the head of the longest chain
+    chains = int(settings.get("scan_chains", "16"))
+    title = "chain {0} runs from scan_in[{0}] to scan_out[{0}]"
+    lengths = {chain: int(base.details[title.format(chain)].split()[0]) for chain in range(chains)}
+    shortest = min(lengths, key=lambda chain: (lengths[chain], chain))
+    longest = max(lengths, key=lambda chain: (lengths[chain], -chain))
+    spare = next(inst for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("SDFH") and spares.spare_flop(inst, ties))
+    print(f"check_floorplan: selftest, chains of {lengths[shortest]} to {lengths[longest]} flip-flops, "
+          f"{spare.getName()} used; the name rule ends a chain at any spare_* flip-flop")
+    for chain, clocked, kind in ((shortest, True, "clocked"), (shortest, False, "tied clock"), (longest, True, "clocked")):
+        head, undo = stitch_spare(block, spare, chain, clocked)
+        check = run_checks(block, settings, stage, quiet=True)
+        undo()
+        shown = [f"{name}: {check.details[name]}" for name in (title.format(chain), "chains balanced")]
+        print(f"check_floorplan: selftest, {spare.getName()} ahead of {head.getName()} on chain {chain}, {kind}: "
+              f"{'; '.join(shown)}; {len(check.failures)} failed {check.failures[:2]}")
+        if kind == "tied clock":
+            caught += any(failure.startswith(title.format(chain)) and "tie net" in failure for failure in check.failures)
+        elif chain == shortest:
+            caught += not check.failures and check.details[title.format(chain)].startswith(f"{lengths[chain] + 1} flip-flops")
+        else:
+            caught += any(failure.startswith("chains balanced") for failure in check.failures)
 
     bpin = next(bpin for bterm in block.getBTerms() if bterm.getName() == "m_pix_tdata[0]" for bpin in bterm.getBPins())
     box = next(iter(bpin.getBoxes()))
@@ -455,21 +524,21 @@ def selftest(block, settings, stage):
     shape = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
     odb.dbBox.destroy(box)
     odb.dbBox.create(bpin, layer, shape[0], shape[1] + 144, shape[2], shape[3] + 144)
-    failures = run_checks(block, settings, stage, quiet=True)
+    failures = run_checks(block, settings, stage, quiet=True).failures
     print(f"check_floorplan: selftest, m_pix_tdata[0] 144 nm north: {failures[:2]}")
     caught += any(failure.startswith("every signal pin at its rectangle") for failure in failures)
 
-    if caught == 4:
-        print("check_floorplan: selftest PASS, all four faults caught")
+    if caught == 7:
+        print("check_floorplan: selftest PASS, all six faults caught and the used spare counted on its chain")
         return 0
-    print("check_floorplan: selftest FAIL, a fault went unnoticed")
+    print("check_floorplan: selftest FAIL, a fault went unnoticed or the used spare was not counted")
     return 1
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
-    parser.add_argument("--stage", choices=["floorplan", "placed"], required=True)
+    parser.add_argument("--stage", choices=["floorplan", "placed", "final"], required=True)
     parser.add_argument("--config", default="flow/config.tcl")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
@@ -482,7 +551,7 @@ def main():
 
     if args.selftest:
         return selftest(block, settings, args.stage)
-    failures = run_checks(block, settings, args.stage)
+    failures = run_checks(block, settings, args.stage).failures
     print(f"check_floorplan: {'FAIL, ' + str(len(failures)) + ' failed' if failures else 'PASS'}")
     return 1 if failures else 0
 

@@ -2,7 +2,9 @@
 # Differences between two releases' hand-off views: the LEF abstract (size, every pin,
 # the obstructions) and a timing model (each port's arcs, their types and their values).
 # The differences are reported, not judged: the script fails only when a file cannot be
-# read or, with --selftest, when it misses a difference planted in a copy.
+# read, with --require-same-interface when the interface itself differs (LEF size, pins or
+# obstructions, ports, directions or arc types), or, with --selftest, when it misses a
+# difference planted in a copy.
 import argparse
 import os
 import re
@@ -10,6 +12,8 @@ import shutil
 import sys
 
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
+INTERFACE = ("size", "pins_removed", "pins_added", "pins_changed", "obs_layers_changed", "ports_removed", "ports_added",
+             "direction_changed", "arc_types_changed")
 
 
 def progress(message):
@@ -298,6 +302,11 @@ def compare(arguments, report):
     return counts, lines
 
 
+def interface_changes(counts):
+    """The kinds of difference that change the interface, with their counts"""
+    return [f"{key} {counts[key]}" for key in INTERFACE if counts.get(key)]
+
+
 # Self-test: a copy with one planted difference of each kind, a delay cell on an input's
 # chain made a buffer among them when a netlist is given
 
@@ -375,6 +384,16 @@ def selftest(arguments):
             failures += 1
         else:
             progress(f"self-test: planted {key} found")
+
+    # The interface check fails on the size, the pin, the obstruction and the arc type, and
+    # not on the raised value or the delay cell
+    changes = interface_changes(counts)
+    wanted = [f"{key} 1" for key in INTERFACE if key in expected]
+    if changes != wanted:
+        progress(f"self-test FAIL: the interface check found {changes}, planted {wanted}")
+        failures += 1
+    else:
+        progress(f"self-test: the interface check fails on the planted copy: {', '.join(changes)}")
     if failures:
         progress(f"self-test FAIL: {failures} planted differences missed")
         return 1
@@ -392,6 +411,8 @@ def main():
     parser.add_argument("--new-netlist")
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps or fF below which a value counts as unmoved")
     parser.add_argument("--report", help="file for the full list of differences")
+    parser.add_argument("--require-same-interface", action="store_true",
+                        help="fail when the LEF size, pins or obstructions, the ports or the arc types differ")
     parser.add_argument("--selftest", help="folder for the self-test's copies")
     arguments = parser.parse_args()
     for path in (arguments.old_lef, arguments.new_lef, arguments.old_lib, arguments.new_lib,
@@ -412,6 +433,12 @@ def main():
             progress(line)
     progress(f"{sum(counts.values())} differences; full list in {arguments.report}" if arguments.report
              else f"{sum(counts.values())} differences")
+    if arguments.require_same_interface:
+        changes = interface_changes(counts)
+        if changes:
+            progress(f"FAIL: the interface differs: {', '.join(changes)}")
+            return 1
+        progress("PASS: LEF size, pins and obstructions, ports and arc types are the same")
     return 0
 
 

@@ -64,30 +64,42 @@ foreach line [split [utl::redirectStringEnd] "\n"] {
 }
 
 # Collect the sinks, every flip-flop and macro clock pin
-# The spare flip-flops are left out, since their clock pins are tied low.
-set flops {}
-set spares 0
-foreach pattern {SDF* DFF*} {
-  foreach cell [get_cells * -quiet -filter "ref_name =~ $pattern"] {
-    if {[string match $spare_prefix* [get_full_name $cell]]} {
-      incr spares
-      continue
-    }
-    lappend flops [$cell find_pin CLK]
-  }
-}
-set macros {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master isBlock]} {
-      foreach cell [get_cells * -quiet -filter "ref_name == [$master getName]"] {
-        lappend macros [$cell find_pin clk]
+# The spare flip-flops are left out, since their clock pins are on tie nets. A used spare
+# keeps its spare_ name and counts like any other flip-flop.
+source scripts/spares.tcl
+proc collect_sinks {} {
+  set ties [tie_nets [ord::get_db_block]]
+  set flops {}
+  set spares 0
+  set used {}
+  foreach pattern {SDF* DFF*} {
+    foreach cell [get_cells * -quiet -filter "ref_name =~ $pattern"] {
+      if {[spare_flop [sta::sta_to_db_inst $cell] $ties]} {
+        incr spares
+        continue
+      }
+      lappend flops [$cell find_pin CLK]
+      if {[string match $::spare_prefix* [get_full_name $cell]]} {
+        lappend used [$cell find_pin CLK]
       }
     }
   }
+  set macros {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isBlock]} {
+        foreach cell [get_cells * -quiet -filter "ref_name == [$master getName]"] {
+          lappend macros [$cell find_pin clk]
+        }
+      }
+    }
+  }
+  puts "measure: [llength $flops] flip-flop and [llength $macros] macro clock pins, $spares spare flip-flops left out"
+  puts "measure: [llength $used] used spare flip-flops among the sinks"
+  return [list $flops $macros $used]
 }
+lassign [collect_sinks] flops macros used_spares
 set sinks [concat $flops $macros]
-puts "measure: [llength $flops] flip-flop and [llength $macros] macro clock pins, $spares spare flip-flops left out"
 
 # Measure the late and early arrival at each sink, in ps, and find the gate nearest the root above it
 proc measure_sinks {sinks} {
@@ -181,6 +193,12 @@ proc report {measured} {
       puts [format "measure:   macro      %7.1f ps  %s" [lindex [dict get $arrivals $name] 0] $name]
     }
   }
+  foreach pin $::used_spares {
+    set name [get_full_name $pin]
+    if {[dict exists $arrivals $name]} {
+      puts [format "measure:   used spare %7.1f ps  %s" [lindex [dict get $arrivals $name] 0] $name]
+    }
+  }
 
   # List the spread of the largest subtrees under the root
   set groups {}
@@ -248,8 +266,41 @@ if {"unclocked_sinks" in $failed} {
 }
 $iterm connect $tree_net
 
-if {$caught == 2} {
-  puts "measure: selftest PASS, both faults caught"
+# Use one spare flip-flop, as an ECO does, with its clock on a sink's leaf net, then on the
+# root net. Its name stays spare_*, so the name rule would leave it out of both.
+set block [ord::get_db_block]
+set ties [tie_nets $block]
+set spare [lindex [lmap inst [$block getInsts] {
+  expr {[string match SDF* [[$inst getMaster] getName]] && [spare_flop $inst $ties] ? $inst : [continue]}
+}] 0]
+set spare_clock [$spare findITerm CLK]
+set tie_net [$spare_clock getNet]
+set spare_pin [$spare getName]/CLK
+set leaf [[sta::sta_to_db_pin [lindex $flops 0]] getNet]
+set base_count [llength $sinks]
+foreach {kind net} [list leaf $leaf root $root] {
+  $spare_clock disconnect
+  $spare_clock connect $net
+  estimate_parasitics -placement
+  puts "measure: selftest, $spare_pin on the $kind net [$net getName]"
+  lassign [collect_sinks] flops macros used_spares
+  set measured [measure_sinks [concat $flops $macros]]
+  set failed [report $measured]
+  set arrivals [lindex $measured 0]
+  set earliest [lindex [lsort -real -index 1 [lmap {name value} $arrivals {list $name [lindex $value 0]}]] 0 0]
+  set counted [expr {[dict size $arrivals] == $base_count + 1 && [dict exists $arrivals $spare_pin]}]
+  if {$kind eq "leaf" && $counted && $failed eq $base} {
+    incr caught
+  }
+  if {$kind eq "root" && $counted && "skew_ps" in $failed && $earliest eq $spare_pin} {
+    incr caught
+  }
+}
+$spare_clock disconnect
+$spare_clock connect $tie_net
+
+if {$caught == 4} {
+  puts "measure: selftest PASS, all three faults caught and the used spare measured on a leaf"
   exit 0
 }
 puts "measure: selftest FAIL, a fault went unnoticed"

@@ -6,13 +6,15 @@ import sys
 
 import odb
 
+import spares
+
 # Fill, decap and tap cells carry these LEF classes
 PHYSICAL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "CORE_ANTENNACELL"}
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 FLOP_PATTERN = re.compile(r"^(SDF|DFF)")
 REPEATER_PATTERN = re.compile(r"^(BUF|HB|INV|CKINV)")
 GATE_PATTERN = re.compile(r"^ICG")
-# Spare cells for metal-only changes, named as flow/config.tcl sets spare_prefix
+# Spare cells for metal-only changes carry this prefix, used or not (flow/config.tcl spare_prefix)
 SPARE_PREFIX = "spare_"
 
 
@@ -94,10 +96,11 @@ def measure(block, clock_port):
     cache = {}
     behind = {}
     unknown = []
-    # Leave out the spare flip-flops, whose clock pins are tied low
+    # Leave out the spare flip-flops, whose clock pins are on tie nets. A used spare counts
+    # like any other flip-flop.
+    spare_flops, spare_others = spares.spare_cells(block, cells)
     flops = [inst for inst in cells if FLOP_PATTERN.match(inst.getMaster().getName())]
-    spares = [inst for inst in flops if inst.getName().startswith(SPARE_PREFIX)]
-    flops = [inst for inst in flops if not inst.getName().startswith(SPARE_PREFIX)]
+    flops = [inst for inst in flops if inst.getName() not in spare_flops]
     for flop in flops:
         pin = flop.findITerm("CLK")
         source = clock_source(pin.getNet(), clock_port, cache) if pin is not None else None
@@ -107,15 +110,17 @@ def measure(block, clock_port):
             behind[source] = behind.get(source, 0) + 1
     gated = len(flops) - len(unknown) - behind.get("root", 0)
     figures["flops"] = len(flops)
-    figures["spare_flops"] = len(spares)
-    figures["spare_cells"] = sum(1 for inst in cells if inst.getName().startswith(SPARE_PREFIX))
+    figures["spare_flops"] = len(spare_flops)
+    figures["spare_cells"] = len(spare_flops) + len(spare_others)
+    figures["spares_in_use"] = [inst.getName() for inst in cells if inst.getName().startswith(SPARE_PREFIX)
+                                and inst.getName() not in spare_flops and inst.getName() not in spare_others]
     figures["gated_flops"] = gated
     figures["untraced_flops"] = unknown
     figures["flops_by_gate"] = behind
     figures["clock_gates"] = sum(1 for inst in cells if GATE_PATTERN.match(inst.getMaster().getName()))
     if flops:
         figures["gated_share_pct"] = 100.0 * gated / len(flops)
-        figures["gated_share_with_spares_pct"] = 100.0 * gated / (len(flops) + len(spares))
+        figures["gated_share_with_spares_pct"] = 100.0 * gated / (len(flops) + len(spare_flops))
     return figures
 
 
@@ -147,7 +152,10 @@ def verdicts(figures, slvt_limit, gated_limit):
     unknown = figures["untraced_flops"]
     behind = figures["flops_by_gate"]
     spares = figures["spare_flops"]
-    line("spare_cells", figures["spare_cells"], f"{spares} of them flip-flops, named {SPARE_PREFIX}*", None)
+    line("spare_cells", figures["spare_cells"], f"{spares} of them flip-flops, clock or every input on a tie net", None)
+    in_use = figures["spares_in_use"]
+    line("spares_in_use", len(in_use), f"cells named {SPARE_PREFIX}* that are no longer spares, counted as logic"
+         + (f", e.g. {in_use[0]}" if in_use else ""), None)
     line("flops", flops, f"{figures['clock_gates']} clock gates in the netlist, {spares} spare flip-flops left out",
          None if flops > 0 else False)
     line("flops_with_spares", flops + spares, "spare flip-flops counted", None)
@@ -203,8 +211,9 @@ def selftest(block, clock_port, slvt_limit, gated_limit):
         inst.swapMaster(master)
 
     # Cut the clock pin of one flip-flop
+    ties = spares.tie_nets(block)
     flop = next(inst for inst in standard_cells(block)
-                if FLOP_PATTERN.match(inst.getMaster().getName()) and not inst.getName().startswith(SPARE_PREFIX))
+                if FLOP_PATTERN.match(inst.getMaster().getName()) and not spares.spare_flop(inst, ties))
     clock_pin = flop.findITerm("CLK")
     clock_net = clock_pin.getNet()
     clock_pin.disconnect()
@@ -214,8 +223,40 @@ def selftest(block, clock_port, slvt_limit, gated_limit):
     caught += len(cut_lines) == 2 and all(line.endswith("FAIL") for line in cut_lines)
     clock_pin.connect(clock_net)
 
-    # Bypass the largest gates until they held more flops than the limit allows off a gate
+    # Use one spare flip-flop, as an ECO does, with its clock on a gated leaf net, on the
+    # root net and on a data net in turn. Its name stays spare_*, so only the tie rule counts it.
     root = block.findBTerm(clock_port).getNet()
+    spare = next(inst for inst in standard_cells(block)
+                 if FLOP_PATTERN.match(inst.getMaster().getName()) and spares.spare_flop(inst, ties))
+    cache = {}
+    leaf = next(pin.getNet() for pin in (inst.findITerm("CLK") for inst in standard_cells(block)
+                                         if FLOP_PATTERN.match(inst.getMaster().getName()) and not spares.spare_flop(inst, ties))
+                if clock_source(pin.getNet(), clock_port, cache) not in (None, "root"))
+    data = flop.findITerm("D").getNet()
+    spare_clock = spare.findITerm("CLK")
+    tie = spare_clock.getNet()
+    named = sum(1 for inst in standard_cells(block)
+                if FLOP_PATTERN.match(inst.getMaster().getName()) and not inst.getName().startswith(SPARE_PREFIX))
+    print(f"measure: selftest, {spare.getName()} used, the name rule would leave it out and count {named} flip-flops")
+    for kind, net in (("gated leaf", leaf), ("root", root), ("data", data)):
+        spare_clock.disconnect()
+        spare_clock.connect(net)
+        used = measure(block, clock_port)
+        lines, failures = verdicts(used, slvt_limit, gated_limit)
+        shown = [line for line in lines if line.startswith(("measure: flops ", "measure: untraced_flops", "measure: gated_share_pct"))]
+        print(f"measure: selftest, {spare.getName()}/CLK on the {kind} net {net.getName()}: {' '.join(shown)}")
+        counted = used["flops"] == base["flops"] + 1 and used["spare_flops"] == base["spare_flops"] - 1
+        if kind == "gated leaf":
+            caught += counted and used["gated_flops"] == base["gated_flops"] + 1 and not failures
+        elif kind == "root":
+            caught += (counted and used["gated_flops"] == base["gated_flops"]
+                       and used["flops_by_gate"].get("root", 0) == base["flops_by_gate"].get("root", 0) + 1)
+        else:
+            caught += counted and spare.getName() in used["untraced_flops"] and shown[-1].endswith("FAIL")
+    spare_clock.disconnect()
+    spare_clock.connect(tie)
+
+    # Bypass the largest gates until they held more flops than the limit allows off a gate
     ranked = sorted(((count, name) for name, count in base["flops_by_gate"].items() if name != "root"), reverse=True)
     allowed = base["flops"] * (100.0 - gated_limit) / 100.0 - base["flops_by_gate"].get("root", 0)
     moved = 0
@@ -235,8 +276,8 @@ def selftest(block, clock_port, slvt_limit, gated_limit):
         print(f"measure: selftest, {faulty['gated_flops']} gated flops counted after the bypass, {expected} expected")
     caught += gated_line.endswith("FAIL") and faulty["gated_flops"] == expected
 
-    if caught == 3:
-        print("measure: selftest PASS, all three faults caught")
+    if caught == 6:
+        print("measure: selftest PASS, all four faults caught, the used spare counted on a gated leaf and on the root")
         return 0
     print("measure: selftest FAIL, a fault went unnoticed or the base database already fails")
     return 1

@@ -7,7 +7,7 @@ cd "$(dirname "$self")/.."
 
 usage() {
   cat <<EOF
-usage: $0 simulate --netlist FILE --cells FILE --work DIR
+usage: $0 simulate --netlist FILE --cells FILE --work DIR [--source DIR]
        $0 measure  --netlist FILE (--spef FILE | --odb FILE) --work DIR [--idle-activity RUN] [--half-limit PCT]
        $0 selftest --netlist FILE (--spef FILE | --odb FILE) --work DIR
 EOF
@@ -34,6 +34,7 @@ cells=""
 spef=""
 odb=""
 work=""
+source=.
 idle_activity=idle
 while [ $# -gt 0 ]; do
   case $1 in
@@ -42,6 +43,7 @@ while [ $# -gt 0 ]; do
     --spef) spef=$2; shift 2 ;;
     --odb) odb=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
+    --source) source=$2; shift 2 ;;
     --idle-activity) idle_activity=$2; shift 2 ;;
     --half-limit) HALF_LIMIT=$2; shift 2 ;;
     *) usage ;;
@@ -61,20 +63,26 @@ report_time() {
 }
 
 # Build the bench around the netlist and record each run's activity over its window
+# The bench and its test cases come from the source folder, the project root unless given.
+# The runs start in that folder, since the bench reads its cases from tests/cases there.
 simulate() {
   [ -f "$cells" ] || fail "cell models $cells are missing"
+  [ -d "$source/tests/cases" ] || fail "no test cases in $source/tests/cases"
+  work=$(realpath "$work")
+  netlist=$(realpath "$netlist")
+  cells=$(realpath "$cells")
   local binary=$work/obj/mctf_activity
 
   # Build the bench with SAIF recording
   # Most cells carry generated names such as _012345_, which Verilator leaves out of a
   # trace unless --trace-underscore is given.
-  echo "power shares: building the bench on $netlist"
+  echo "power shares: building the bench of $source on $netlist"
   rm -rf "$work/obj"
   if ! /usr/bin/time -v verilator --binary --timing -j $JOBS --trace-saif --trace-underscore --top-module mctf_tb_activity \
       --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       -Mdir "$work/obj" -o mctf_activity \
-      tb/mctf_tb_stream_check.sv tb/mctf_tb_dma.sv tb/mctf_tb.sv tb/mctf_tb_activity.sv \
-      "$netlist" "$cells" tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+      "$source/tb/mctf_tb_stream_check.sv" "$source/tb/mctf_tb_dma.sv" "$source/tb/mctf_tb.sv" "$source/tb/mctf_tb_activity.sv" \
+      "$netlist" "$cells" "$source/tb/models/fakeram_256x128.v" "$source/tb/models/fakeram_256x64.v" \
       > "$work/build.log" 2>&1; then
     tail -20 "$work/build.log"
     fail "the Verilator build failed, see $work/build.log"
@@ -83,6 +91,7 @@ simulate() {
 
   # Run each test in full, without recording, to check it and find its window
   echo "power shares: running $RUNS in full"
+  cd "$source"
   for run in $RUNS; do
     /usr/bin/time -v "$binary" +test=$run +period_ns=$PERIOD_NS > "$work/$run.full.log" 2>&1 &
   done

@@ -14,8 +14,11 @@ CHAINS = 16
 BENCH = "tb/scan_flush_tb.sv"
 MACRO_MODELS = ["tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out"}
-# Spare flip-flops have their clock tied low and belong on no chain (flow/config.tcl spare_prefix)
+# A spare flip-flop has its clock on a tie net and belongs on no chain. Once an ECO uses it,
+# it keeps its name (flow/config.tcl spare_prefix) and counts like any other flip-flop.
 SPARE_PREFIX = "spare_"
+TIE_PATTERN = re.compile(r"^TIE(HI|LO)")
+CONSTANT = re.compile(r"^\d*'[bB][01]$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
@@ -124,6 +127,18 @@ class Netlist:
                     table[net] = (name, pin)
         return table
 
+    def tied(self, net, drivers):
+        """A net held by a tie cell or a constant."""
+        for _ in range(64):
+            if net is None:
+                return False
+            if CONSTANT.match(net):
+                return True
+            if net not in self.assigns:
+                break
+            net = self.assigns[net]
+        return net in drivers and TIE_PATTERN.match(self.instances[drivers[net][0]]["cell"]) is not None
+
 
 # Find the port behind a net, looking back through buffers
 def source_port(netlist, drivers, net):
@@ -147,7 +162,7 @@ def source_port(netlist, drivers, net):
 def trace_chains(netlist):
     drivers = netlist.drivers()
     flops = {name for name, instance in netlist.instances.items() if instance["cell"].startswith("SDFH")}
-    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    spares = {name for name in flops if netlist.tied(netlist.instances[name]["pins"].get("CLK"), drivers)}
     flops -= spares
     chains = []
     problems = []
@@ -174,7 +189,7 @@ def trace_chains(netlist):
             cell = instance["cell"]
             if cell.startswith("SDFH") and pin == "QN":
                 if name in spares:
-                    problem = f"spare flip-flop {name} is on the chain, and its tied clock never shifts"
+                    problem = f"spare flip-flop {name} is on the chain, and its clock on a tie net never shifts"
                     break
                 if name in seen:
                     problem = f"flip-flop {name} is reached twice"
@@ -208,7 +223,8 @@ def trace_chains(netlist):
     missing = flops - seen
     if missing:
         problems.append(f"{len(missing)} scan flip-flops are on no chain, for example {sorted(missing)[0]}")
-    return chains, problems, len(flops), len(spares)
+    used = sorted(name for name in flops if name.startswith(SPARE_PREFIX))
+    return chains, problems, len(flops), len(spares), used
 
 
 def write_table(chains, path):
@@ -229,8 +245,9 @@ def read_table(path):
     return entries
 
 
-def report_chains(chains, flop_count, spare_count):
+def report_chains(chains, flop_count, spare_count, used):
     print(f"scan flush: {flop_count} scan flip-flops in the netlist, {spare_count} spare flip-flops left out")
+    print(f"scan flush: {len(used)} used spare flip-flops among them" + (f": {', '.join(used)}" if used else ""))
     for number, chain in enumerate(chains):
         polarity = "inverting" if chain["parity"] else "non-inverting"
         state = ", BROKEN" if chain["broken"] else ""
@@ -254,13 +271,14 @@ def timed(command, log_path, label):
 
 
 # Build the bench with Verilator and shift the patterns through every chain
-def simulate(netlist_path, cells, table, work, jobs):
+def simulate(netlist_path, cells, table, work, jobs, source):
     objects = os.path.join(work, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "scan_flush_tb",
                "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                "--x-initial", "unique",
-               "-Mdir", objects, "-o", "scan_flush", BENCH, netlist_path, cells] + MACRO_MODELS
+               "-Mdir", objects, "-o", "scan_flush", os.path.join(source, BENCH), netlist_path, cells]
+    command += [os.path.join(source, model) for model in MACRO_MODELS]
     status, text = timed(command, os.path.join(work, "build.log"), "verilator build")
     if status != 0:
         print("\n".join(text.splitlines()[-20:]))
@@ -301,17 +319,59 @@ def break_chain(netlist, chains, kind, path):
         handle.write(text)
 
 
+def pin_text(pin, net):
+    return f".{pin}({net} )" if net.startswith("\\") else f".{pin}({net})"
+
+
+# Write a copy of the netlist with a spare flip-flop used at the head of the shortest chain,
+# as an ECO uses one: SI from the chain's first net, QN to the first flip-flop's SI, SE and
+# CLK from that flip-flop. With clocked false its clock stays on the tie net.
+def use_spare(netlist, chains, spare, clocked, path):
+    number = min(range(CHAINS), key=lambda chain: (chains[chain]["length"], chain))
+    head = chains[number]["flops"][0]
+    head_pins = netlist.instances[head]["pins"]
+    pins = dict(netlist.instances[spare]["pins"])
+    link = f"{spare}_selftest_qn"
+    pins.update({"SI": head_pins["SI"], "SE": head_pins["SE"], "QN": link})
+    if clocked:
+        pins["CLK"] = head_pins["CLK"]
+    print(f"scan flush: self-test puts {spare} ahead of {head} on chain {number}, "
+          f"clock {'on ' + pins['CLK'] if clocked else 'left on the tie net ' + pins['CLK']}")
+
+    # Rewrite the later statement first, so that the earlier span stays valid
+    edits = []
+    cell = netlist.instances[spare]["cell"]
+    edits.append((netlist.instances[spare]["span"], f"{cell} {spare} ({', '.join(pin_text(pin, net) for pin, net in sorted(pins.items()) if net is not None)});"))
+    start, end = netlist.instances[head]["span"]
+    statement, count = re.subn(r"\.SI\((.*?)\)(?=\s*[,)])", lambda match: pin_text("SI", link), netlist.text[start:end],
+                               count=1, flags=re.S)
+    if count != 1:
+        fail(f"self-test found no SI pin on {head}")
+    edits.append(((start, end), statement))
+    text = netlist.text
+    for (start, end), statement in sorted(edits, key=lambda edit: -edit[0][0]):
+        text = text[:start] + statement + text[end:]
+    declaration = re.search(r"^\s*wire\s", text, re.M)
+    text = text[:declaration.start()] + f"\n wire {link};" + text[declaration.start():]
+    with open(path, "w") as handle:
+        handle.write(text)
+    return number
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a netlist")
     parser.add_argument("netlist")
     parser.add_argument("--cells", required=True, help="behavioural cell models")
     parser.add_argument("--work", required=True, help="folder for the build and the logs")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--selftest", choices=["constant", "swap"],
-                        help="break one chain in a copy and require the flush to fail")
+    parser.add_argument("--source", default=ROOT, help="folder that holds the bench, the project root unless given")
+    parser.add_argument("--selftest", choices=["constant", "swap", "spare", "spare-tied"],
+                        help="break one chain in a copy and require the flush to fail, or use a spare "
+                        "flip-flop on a chain in a copy and require the flush to pass, and to fail with its clock tied")
     args = parser.parse_args()
 
-    for path in [args.netlist, args.cells, os.path.join(ROOT, BENCH)] + [os.path.join(ROOT, m) for m in MACRO_MODELS]:
+    source = os.path.abspath(args.source)
+    for path in [args.netlist, args.cells, os.path.join(source, BENCH)] + [os.path.join(source, m) for m in MACRO_MODELS]:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     os.makedirs(args.work, exist_ok=True)
@@ -322,10 +382,47 @@ def main():
     # Trace the chains
     print(f"scan flush: reading {args.netlist}")
     netlist = Netlist(netlist_path)
-    chains, problems, flop_count, spare_count = trace_chains(netlist)
-    report_chains(chains, flop_count, spare_count)
+    chains, problems, flop_count, spare_count, used = trace_chains(netlist)
+    report_chains(chains, flop_count, spare_count, used)
     table = os.path.join(work, "chains.hex")
     write_table(chains, table)
+
+    if args.selftest in ("spare", "spare-tied"):
+        if problems:
+            fail("the netlist under test must have whole chains: " + "; ".join(problems))
+        drivers = netlist.drivers()
+        spare = next(name for name, instance in sorted(netlist.instances.items())
+                     if instance["cell"].startswith("SDFH") and netlist.tied(instance["pins"].get("CLK"), drivers))
+
+        # Trace the copy with the spare clocked, whose chains are the expectation either way
+        used_path = os.path.join(work, "used_spare.v")
+        number = use_spare(netlist, chains, spare, True, used_path)
+        used_chains, used_problems, used_count, used_spares, used = trace_chains(Netlist(used_path))
+        report_chains(used_chains, used_count, used_spares, used)
+        print(f"scan flush: the name rule would take {spare} for a spare and stop chain {number} there")
+        if used_problems or used_count != flop_count + 1 or used_chains[number]["length"] != chains[number]["length"] + 1:
+            print("scan flush self-test: FAIL, the used spare was not traced on its chain: " + "; ".join(used_problems))
+            sys.exit(1)
+        write_table(used_chains, table)
+        if args.selftest == "spare":
+            if not simulate(used_path, cells, table, work, args.jobs, source):
+                print("scan flush self-test: FAIL, the chain through the used spare failed the flush")
+                sys.exit(1)
+            print(f"scan flush self-test: PASS, {used_count} flip-flops, the used spare {spare} shifted on chain {number}")
+            return
+
+        # Leave the spare's clock on the tie net and require both the trace and the flush to fail
+        tied_path = os.path.join(work, "tied_spare.v")
+        use_spare(netlist, chains, spare, False, tied_path)
+        _, tied_problems, _, _, _ = trace_chains(Netlist(tied_path))
+        for problem in tied_problems:
+            print(f"scan flush: trace of the copy with a tied clock: {problem}")
+        passed = simulate(tied_path, cells, table, work, args.jobs, source)
+        if passed or not any(spare in problem for problem in tied_problems):
+            print("scan flush self-test: FAIL, the spare with a tied clock on the chain went unnoticed")
+            sys.exit(1)
+        print("scan flush self-test: PASS, the spare with a tied clock failed the trace and the flush")
+        return
 
     if args.selftest:
         if problems:
@@ -334,10 +431,10 @@ def main():
         # Break one chain and keep the good netlist's chain table as the expectation
         broken_path = os.path.join(work, f"broken_{args.selftest}.v")
         break_chain(netlist, chains, args.selftest, broken_path)
-        broken_chains, broken_problems, _, _ = trace_chains(Netlist(broken_path))
+        _, broken_problems, _, _, _ = trace_chains(Netlist(broken_path))
         for problem in broken_problems:
             print(f"scan flush: trace of the broken copy: {problem}")
-        passed = simulate(broken_path, cells, table, work, args.jobs)
+        passed = simulate(broken_path, cells, table, work, args.jobs, source)
         if passed:
             print("scan flush self-test: FAIL, the broken chain passed the flush")
             sys.exit(1)
@@ -349,7 +446,7 @@ def main():
 
     for problem in problems:
         print(f"scan flush: {problem}")
-    passed = simulate(netlist_path, cells, table, work, args.jobs)
+    passed = simulate(netlist_path, cells, table, work, args.jobs, source)
     if problems or not passed:
         fail("see above")
     print(f"scan flush: PASS, {CHAINS} chains, {flop_count} flip-flops")

@@ -3,15 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-BENCH=tb/xcheck_tb.v
-MACRO_MODELS=(tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
-GATE_MODEL=tb/models/ICGx1_ASAP7_75t_R.v
 BUILD_SECONDS=600
 RUN_SECONDS=1800
 
 usage() {
-    echo "usage: scripts/xcheck.sh rtl --work DIR"
-    echo "       scripts/xcheck.sh netlist --netlist FILE --cells FILE --work DIR"
+    echo "usage: scripts/xcheck.sh rtl --work DIR [--design FILE] [--source DIR]"
+    echo "       scripts/xcheck.sh netlist --netlist FILE --cells FILE --work DIR [--source DIR]"
     echo "       scripts/xcheck.sh selftest --work DIR"
     exit 1
 }
@@ -28,14 +25,24 @@ shift
 work=
 netlist=
 cells=
+design=design.json
+source=.
 while [ $# -gt 0 ]; do
     case $1 in
         --work) work=${2:-}; shift 2 ;;
         --netlist) netlist=${2:-}; shift 2 ;;
         --cells) cells=${2:-}; shift 2 ;;
+        --design) design=${2:-}; shift 2 ;;
+        --source) source=${2:-}; shift 2 ;;
         *) usage ;;
     esac
 done
+
+# Take the bench and the models from the source folder, the project root unless given.
+# The design file lists the RTL from the project root.
+BENCH=$source/tb/xcheck_tb.v
+MACRO_MODELS=("$source/tb/models/fakeram_256x128.v" "$source/tb/models/fakeram_256x64.v")
+GATE_MODEL=$source/tb/models/ICGx1_ASAP7_75t_R.v
 case $mode in
     rtl|selftest) [ -n "$work" ] || usage ;;
     netlist) [ -n "$work" ] && [ -n "$netlist" ] && [ -n "$cells" ] || usage ;;
@@ -53,8 +60,9 @@ command -v iverilog >/dev/null && command -v vvp >/dev/null || fail "iverilog or
 echo "xcheck $mode: $(iverilog -V 2>&1 | head -1)"
 
 # Check the inputs
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the RTL file list from design.json"
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "cannot read the RTL file list from $design"
+echo "xcheck $mode: RTL from $design, bench from $source"
 for file in $BENCH "${MACRO_MODELS[@]}" $GATE_MODEL $rtl_files ${netlist:+"$netlist"} ${cells:+"$cells"}; do
     [ -f "$file" ] || fail "$file is missing"
 done
