@@ -40,8 +40,9 @@ is taken over as long as every input is still byte for byte the same.
    ``final``                     fill, final database, parasitics, reports and ``final.gds``
    ``views``                     hand-off views in ``build/flow/views/``
    ``check-floorplan``           floorplan and scan check on the floorplan and placed databases
-   ``check-floorplan-selftest``  shows that the check catches a rotated macro, a cut chain and
-                                 a wider die
+   ``check-floorplan-selftest``  shows that the check catches a rotated macro, a cut chain, a
+                                 wider die and a moved pin, and counts a used spare flip-flop
+   ``check-floorplan-final``     the same check on a final database, ``FINAL_DIR/final.odb``
    ``early``                     ``signoff run --early`` on the placed database
    ``ci-flow``                   quick ``gplace``, ``check-floorplan``, its self-test and
                                  ``early``, as CI runs them
@@ -60,6 +61,8 @@ is taken over as long as every input is still byte for byte the same.
    ``xcheck``                    four-state run of the RTL and the final netlist, in which no
                                  control output may be unknown after reset
    ``*-selftest``                each of the five checks above, shown to fail on a bad input
+   ``scan-enable-arrival``       depth and edges of the ``scan_en`` tree at every SE pin, at SS
+                                 and FF, and its self-test on the clock tree's database
    ``picture``                   ``doc/layout.png`` by unit and ``runs/clock-nets.png``
    ``formal``                    the proofs about mutant survivors 18 and 110, with SymbiYosys
    ``formal-selftest``           each proof shown to fail on a bad input
@@ -71,6 +74,23 @@ detailed router, the pin access of the global route and ``signoff run -j 8`` use
 eight, and the timing models of the hand-off views use four. The other OpenROAD steps
 use one, because the resizer's many small timing updates ran about three times faster
 on one thread than on eight on a shared machine.
+
+The own steps (``measure``, ``scan-flush``, ``power-shares``, ``xcheck``, ``views-check``,
+``check-floorplan-final``, ``scan-enable-arrival`` and ``compare-views``) judge
+``build/flow`` unless you point them elsewhere. ``FINAL_DIR`` names the folder that holds
+``final.odb``, ``final.v``, ``final.spef`` and ``views/``, ``SOURCE_ROOT`` the folder with
+the bench and its test cases, and ``DESIGN_FILE`` the design file whose RTL list the
+four-state run reads. Their work folders (``gatelevel``, ``xcheck``) then sit beside
+``FINAL_DIR``, and the Liberty copies stay in ``build/flow/lib``. The ECO database of
+release 1.2 is judged with the patched sources, for example::
+
+   make measure scan-flush power-shares xcheck views-check check-floorplan-final scan-enable-arrival \
+     FINAL_DIR=build/eco1/flow SOURCE_ROOT=build/eco1/src DESIGN_FILE=build/eco1/design.json
+   make compare-views FINAL_DIR=build/eco1/flow OLD_VIEWS=build/flow/views SAME_INTERFACE=1
+
+With ``SAME_INTERFACE=1``, ``compare-views`` fails when the LEF size, a pin, an
+obstruction layer, a port, a direction or an arc type differs, and still only lists
+moved values.
 
 The stage scripts print their progress as lines that start with the stage name, and
 each writes a report ``build/flow/STAGE.rpt`` with the worst slacks, the total
@@ -753,9 +773,20 @@ floorplan and scan targets:
   ``scan_in`` to its ``scan_out``, covers every scan flip-flop once, and the chains
   differ by at most one flip-flop.
 
+A spare flip-flop, whose clock pin is on a tie net, belongs on no chain and is left
+out. A used spare keeps its ``spare_`` name and is counted like any other flip-flop, and
+a chain that reaches a spare with its clock still tied fails.
+
 ``make check-floorplan-selftest`` damages a passing database in memory, once with a
-macro in ``R0``, once with a cut chain and once with a die 54 nm wider, and passes only
-when the check catches all three.
+macro in ``R0``, once with a cut chain, once with a die 54 nm wider and once with a pin
+moved 144 nm. It then puts a spare flip-flop at the head of the shortest chain, clocked
+from the first flip-flop's leaf net, which must pass with that chain one longer, then
+with its clock left tied, which must fail that chain, and at the head of the longest
+chain, which must fail the balance. It passes only when all of these hold.
+
+``make check-floorplan-final`` runs the same checks on a final database. On release 1.1
+(``build/flow/final.odb``) it passes with 16 chains of 1,449 and 1,450 flip-flops and
+127 spare flip-flops left out.
 
 ``make ci-flow`` runs synthesis, floorplan and global placement, and then the check,
 its self-test and ``signoff run --early`` on ``build/flow/gplace.odb``. It fails on an unconstrained

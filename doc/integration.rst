@@ -284,9 +284,11 @@ A metal-only change uses the spares as follows:
    OpenROAD's Python shell that refusal ends the session.
 #. Disconnect the spare's inputs from the tie net and connect its inputs and output to
    the nets of the fix. Inputs that the fix does not use stay on the tie net.
-#. Rename the spare without the ``spare_`` prefix. The flow's checks leave every cell
-   with the prefix out, so a used spare flip-flop must lose it to be counted, and then
-   needs a clock and a place on a chain, or the checks fail.
+#. Keep the spare's name. A renamed cell counts as one removed and one added in
+   sign-off's ``frozen`` check. The project's own scripts decide by the connections, not
+   by the ``spare_`` prefix, so a used spare flip-flop is counted like any other once its
+   clock pin leaves the tie net, and then needs a clock, an SE pin on the ``scan_en`` tree
+   and a place on a chain, or the checks fail.
 #. Remove the wires of every net whose pins changed, and route them again with
    ``global_route -start_incremental``, ``global_route -end_incremental`` and
    ``detailed_route``, as the flow's ECO stage does.
@@ -301,13 +303,22 @@ Checks and the gating share
 OpenSTA's ``check_setup`` lists each spare flip-flop's clock pin as unclocked. The
 flow's constraint check leaves out exactly those lines, counts them, and fails on any
 other line. The scan stitch leaves the spares out and puts every other scan flip-flop
-on a chain. The scan order, the floorplan check, ``make scan-flush`` and ``make measure``
-leave them out as well and print how many, and each fails a flip-flop without the
-prefix that has no clock or no chain.
+on a chain. The scan order leaves them out by the prefix as well.
+
+The project's own scripts (the floorplan check, ``make scan-flush``, ``make measure`` and
+``make scan-enable-arrival``) take a flip-flop whose clock pin is on a net driven by a
+tie cell for a spare, and a logic cell with every input on a tie net and every output
+open for a spare gate. They leave the spares out, print how many, and list each used
+spare, that is each cell named ``spare_*`` that is no longer a spare. A used spare
+counts like any other cell, and each script fails a flip-flop that has no clock, no
+chain or no SE pin on the ``scan_en`` tree. A spare with its clock still tied that sits
+on a chain fails the floorplan check and the scan flush. Each script's self-test uses
+one spare flip-flop in memory or in a copy and requires it to be counted.
 
 ``make measure`` gives the gating share twice. ``gated_share_pct`` leaves the spare
 flip-flops out, because no clock reaches them. ``gated_share_with_spares_pct`` counts
-them as flip-flops outside every gate. Both must reach the specification's 92%. In
+them as flip-flops outside every gate. A used spare flip-flop counts as gated on a
+gated leaf and as ungated on the free clock. Both must reach the specification's 92%. In
 release 1.1 they read 99.37% (23,050 of 23,195 flip-flops) and 98.83% (23,050 of
 23,322). All 127 spare flip-flops ended as RVT.
 

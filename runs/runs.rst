@@ -150,3 +150,6 @@ Records:
   the worst paths and the fingerprints that leave comments out.
 * ``spare-cells.rst``: the spare cells placed at global placement, the stages and
   scripts that leave them out, and the bad inputs that each script failed.
+* ``spare-rule.rst``: the own scripts' spares decided by their connections, with the
+  release 1.1 figures unchanged, the self-tests on a used spare, and a copy of the 1.1
+  database with one spare used.
