@@ -157,3 +157,6 @@ Records:
 * ``chroma-bypass-patch.rst``: the patched RTL's synthesis, the ``mctf_eco1`` bench,
   coverage and mutants, and the chroma bypass runs failing on the release 1.1 RTL and
   netlist.
+* ``spare-rule.rst``: the own scripts' spares decided by their connections, with the
+  release 1.1 figures unchanged, the self-tests on a used spare, and a copy of the 1.1
+  database with one spare used.
