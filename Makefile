@@ -464,3 +464,5 @@ stack-pins-selftest:
 .PHONY: bench-selftest
 bench-selftest:
 	scripts/bench_selftest.sh build/bench-selftest
+
+include eco/chroma_bypass/layout.mk
