@@ -538,7 +538,8 @@ if {[llength $short_chains] < [llength $new_flops] / 2} {
 
 # Chains run from late to early clock arrival at the fast corner (flow/scan_order.tcl).
 # Each new flip-flop goes between two neighbours whose arrivals bracket that of its own
-# clock leaf, at the place that adds the least wire.
+# clock leaf, or come within one bin of it where no pair brackets it, at the place that
+# adds the least wire.
 set scan_bin 4.0
 array set arrivals {}
 proc arrival {inst} {
@@ -555,16 +556,21 @@ foreach {flop neighbour} $new_flops {
   foreach chain $short_chains {
     set flops [lindex $chains $chain]
     set best NULL
-    for {set position 1} {$position < [llength $flops] - 1} {incr position} {
-      set before [lindex $flops [expr {$position - 1}]]
-      set after [lindex $flops $position]
-      if {[arrival $before] + $scan_bin < $own || [arrival $after] - $scan_bin > $own} {
-        continue
+    foreach tolerance [list 0.0 $scan_bin] {
+      for {set position 1} {$position < [llength $flops] - 1} {incr position} {
+        set before [lindex $flops [expr {$position - 1}]]
+        set after [lindex $flops $position]
+        if {[arrival $before] + $tolerance < $own || [arrival $after] - $tolerance > $own} {
+          continue
+        }
+        set cost [expr {[distance $point [centre $before]] + [distance $point [centre $after]]
+          - [distance [centre $before] [centre $after]]}]
+        if {$best eq "NULL" || $cost < [lindex $best 1]} {
+          set best [list $position $cost]
+        }
       }
-      set cost [expr {[distance $point [centre $before]] + [distance $point [centre $after]]
-        - [distance [centre $before] [centre $after]]}]
-      if {$best eq "NULL" || $cost < [lindex $best 1]} {
-        set best [list $position $cost]
+      if {$best ne "NULL"} {
+        break
       }
     }
     if {$best ne "NULL"} {
@@ -643,10 +649,11 @@ foreach flop $flops_only chain $assignment {
 }
 
 # Fix hold at the new data and scan pins with spare buffers
-# The new nets have no parasitics yet, which leaves their data paths short, so each pin
-# keeps a margin for the wires that the route adds. Setup has hundreds of ps to spare
-# on these paths.
-set eco_hold_margin 10.0
+# The changed nets have no parasitics from the 1.1 extraction, so every net is estimated
+# from placement here. On the first build of this change the estimate read up to 10 ps
+# more hold slack at these pins than the routed wires did, hence the margin. Setup has
+# hundreds of ps to spare on these paths.
+set eco_hold_margin 15.0
 set hold_pins {}
 foreach flop $flops_only {
   lappend hold_pins [$flop findITerm D] [$flop findITerm SI]
@@ -657,6 +664,7 @@ foreach flop $flops_only {
   }
 }
 for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
   set buffered 0
   foreach iterm $hold_pins {
     set inst [$iterm getInst]
@@ -676,6 +684,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+estimate_parasitics -placement
 foreach iterm $hold_pins {
   set slack [get_property [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] slack_min]
   puts "eco1: hold slack [format %.1f $slack] ps at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -774,7 +783,7 @@ foreach net $changed {
 close $report
 puts "eco1: spare report in $build_dir/eco1_spares.txt"
 
-# Time the new paths on the old parasitics, with the new nets unextracted
+# Time the new paths on the placement estimates
 foreach entry $used {
   set inst [lindex $entry 0]
   if {[string match SDFH* [cell_of $inst]]} {
