@@ -501,3 +501,4 @@ bench-selftest:
 
 # Release 1.2 chroma bypass
 include eco/chroma_bypass/patch.mk
+include eco/chroma_bypass/layout.mk
