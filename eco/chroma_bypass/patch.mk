@@ -15,6 +15,7 @@ ECO1_RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(EC
   eco1-bench-netlist eco1-ci
 
 # Copy and patch only when a patch or a source changes
+# The copy reads the project's test cases through a link, for the runs started inside it
 $(ECO1_DIR)/src.inputs: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -25,6 +26,7 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/src.inputs $(ECO1_PATCH_DIR)/design_file.py
 	mkdir -p $(ECO1_SRC)
 	cp -a rtl tb model $(ECO1_SRC)/
 	rm -rf $(ECO1_SRC)/model/__pycache__
+	ln -s ../../../tests $(ECO1_SRC)/tests
 	for patch in $(ECO1_PATCHES); do \
 	  echo "eco1-src: applying $$patch"; \
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward --quiet < $$patch; \
