@@ -235,6 +235,7 @@ if {[cell_of [driver_inst $write_enable_n]] ne "NAND2x1"} {
 }
 
 # Trace data[1] back through buffers and inverters to its register, and take bit 2's
+# The trace gives the register and whether the net carries its value inverted (QN's sense).
 proc source_register {net} {
   set inverted 0
   while {1} {
@@ -445,18 +446,36 @@ dict for {name inst} $cone {
   }
 }
 
-# Every moved load must feed the chroma cones only
+# Every moved load must reach the chroma prediction0 registers only, through any depth of
+# logic, so that no luma or other register sees the new select
 set chroma_names [lmap inst $chroma_flops {$inst getName}]
 foreach iterm [concat $true_loads $inverted_loads] {
-  set inst [$iterm getInst]
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal]} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      set name [[$load getInst] getName]
-      if {$load ne $output && ![dict exists $cone $name] && $name ni $chroma_names} {
-        utl::error FLW 92 "[$inst getName] feeds $name outside the chroma cones, split it first"
+  set start [$iterm getInst]
+  set pending [list $start]
+  set reached [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$output getNet] getBTerms]]} {
+        utl::error FLW 92 "[$start getName] reaches a port, split it first"
+      }
+      foreach load [[$output getNet] getITerms] {
+        set next [$load getInst]
+        set name [$next getName]
+        if {$load eq $output || [dict exists $reached $name]} {
+          continue
+        }
+        dict set reached $name 1
+        if {[is_sequential $next]} {
+          if {$name ni $chroma_names} {
+            utl::error FLW 92 "[$start getName] reaches $name outside the chroma lane, split it first"
+          }
+        } else {
+          lappend pending $next
+        }
       }
     }
   }
@@ -768,7 +787,41 @@ foreach entry $used {
 puts $report ""
 puts $report "Scan chains of the new flip-flops"
 foreach flop $flops_only {
-  puts $report "  [$flop getName]: chain $chain_of([$flop getName]), SE [[pin_net $flop SE] getName], clock [[pin_net $flop CLK] getName]"
+  puts $report "  [$flop getName]: chain $chain_of([$flop getName]), SE [[pin_net $flop SE] getName]"
+}
+puts $report ""
+
+# Name the clock gates between a clock pin and the clock port
+proc clock_gates {inst} {
+  set gates {}
+  set net [pin_net $inst CLK]
+  while {[set source [driver_inst $net]] ne "NULL"} {
+    if {[string match ICG* [cell_of $source]]} {
+      lappend gates [$source getName]
+    }
+    set input NULL
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  return $gates
+}
+puts $report "Clocks of the new flip-flops and of their RTL neighbours (placement estimates, ps)"
+puts $report [format "%-22s %-28s %-16s %9s %9s  %s" flip-flop clock_net gates fast_min slow_max neighbour]
+foreach {flop neighbour} $new_flops {
+  foreach inst [list $flop $neighbour] {
+    set pin [sta_pin $inst CLK]
+    set gates [clock_gates $inst]
+    puts $report [format "%-22s %-28s %-16s %9.1f %9.1f  %s" [$inst getName] [[pin_net $inst CLK] getName] \
+      [expr {[llength $gates] ? [join $gates ,] : "free"}] [get_property $pin arrival_min_rise] \
+      [get_property $pin arrival_max_rise] [expr {$inst eq $flop ? [$neighbour getName] : ""}]]
+  }
 }
 puts $report ""
 puts $report "Unused spares left, by cell"
