@@ -47,7 +47,10 @@ $(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/final.inputs
 	$(KLAYOUT) -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lefs="$(KIT_LEFS)" -rd design_def=$(ECO1_FLOW)/final.def -rd gds="$(KIT_GDS)" \
 	  -rd top=mctf -rd out=$(ECO1_FLOW)/final.gds -r flow/gds.py 2>&1 | tee $(ECO1_FLOW)/gds.log
-$(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb ;
+# The Makefile names the netlist and parasitics of FINAL_DIR already, so they are left out
+# here when FINAL_DIR is this folder.
+$(filter-out $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef,$(addprefix $(ECO1_FLOW)/final.,def v spef gds)): \
+  $(ECO1_FLOW)/final.odb ;
 
 # Hand-off views of the changed block, one session for each corner and mode as in 1.1
 $(ECO1_FLOW)/views/.done: $(ECO1_FLOW)/final.odb $(ECO1_FLOW)/final.spef $(ECO1_FLOW)/final.gds $(CONFIG) \
