@@ -669,7 +669,7 @@ foreach flop $flops_only chain $assignment {
 
 # Fix hold at the new data and scan pins with spare buffers
 # The changed nets have no parasitics from the 1.1 extraction, so every net is estimated
-# from placement here. On the first build of this change the estimate read up to 10 ps
+# from placement here. On the first build of this change the estimate read up to 15 ps
 # more hold slack at these pins than the routed wires did, hence the margin. Setup has
 # hundreds of ps to spare on these paths.
 set eco_hold_margin 15.0
