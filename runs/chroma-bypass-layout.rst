@@ -127,6 +127,10 @@ Route
    ``nets_rerouted`` (frozen)   77               54
    ===========================  ===============  ===============
 
+``nets_rerouted`` of the second build is from ``build/signoff-eco1-logic-real``. That of the
+first build is from ``frozen`` in ``build/signoff-eco1-timing``, run before ``make eco1-src``
+existed, with the same ``[frozen]`` settings and a design file of a hand-patched RTL copy.
+
 Timing
 ------
 
