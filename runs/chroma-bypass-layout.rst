@@ -179,6 +179,9 @@ clock pins, the 1.1 tree's and the four new flip-flops', and gave a skew of 69.8
 every timed port's arcs in the six timing models), and ``make xcheck FINAL_DIR=build/eco1/flow
 SOURCE_ROOT=build/eco1/src DESIGN_FILE=build/eco1/design.json`` found no control output
 unknown in the 7,204 cycles after reset, on the patched RTL and on the ECO netlist.
+``make power-shares FINAL_DIR=build/eco1/flow``, with the release 1.1 bench and workload
+(bit 2 stays 0 there), gave 25.722 mW of standard-cell power at full load, an idle share of
+13.7% and a half-load share of 58.3% (release 1.1: 25.719 mW, 13.7%, 58.3%).
 
 Not run here: a whole ``signoff run signoff/mctf_eco1.toml``, so ``placement``, ``grid``,
 ``power``, ``ir``, ``drc``, ``lvs``, ``gatesim``, ``structure``, ``crossings``, ``record`` and
