@@ -66,6 +66,14 @@ is taken over as long as every input is still byte for byte the same.
    ``picture``                   ``doc/layout.png`` by unit and ``runs/clock-nets.png``
    ``formal``                    the proofs about mutant survivors 18 and 110, with SymbiYosys
    ``formal-selftest``           each proof shown to fail on a bad input
+   ``eco1-src``                  the patched copy ``build/eco1/src`` and its design file
+                                 ``build/eco1/design.json``
+   ``eco1-synth``                ``flow/synth.tcl`` on the patched RTL, for ``equiv``
+   ``eco1``                      the chroma bypass change on the release 1.1 final database:
+                                 edit, ECO route and final files in ``build/eco1/flow``
+   ``eco1-views``                hand-off views of the change in ``build/eco1/flow/views``
+   ``signoff-mctf``,             ``signoff`` of one configuration with its own steps;
+   ``signoff-eco1``              ``signoff`` runs both
    ``clean``                     removes ``build/flow`` and the sign-off folders
    ============================  ==============================================================
 
@@ -607,6 +615,49 @@ the same result, and signed off (``runs/clean-build.rst``).
 detailed route's instead). On the
 second layout the two stages took 1 hour and cleared the hold and slew misses and the
 last marker (``runs/layout2.rst``). ``runs/eco.rst`` has the first layout's trials.
+
+Functional change after hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A logic change to a released layout is made with its spare cells and routing alone,
+so that the base layers, the placement, the pins and the outline stay those of the
+release. Release 1.2's chroma bypass is the first such change (``eco/chroma_bypass/``).
+It is made in these steps:
+
+#. Write the RTL change as a patch. ``make eco1-src`` applies it to a copy of the
+   sources under ``build/eco1/src`` and writes a design file whose paths lead into the
+   copy from the project root, because sign-off resolves every path from there.
+   ``make eco1-synth`` synthesizes the copy with the release's own script. The result
+   is the reference for ``equiv``.
+#. Work out the netlist change by hand from the RTL change. List the registers that
+   the change adds and the cones that it alters, and trace every cone from the
+   registers it feeds back to registers and macros. The kit has no two-input
+   multiplexer, so a select can be read in both polarities inside one cone. Every
+   load of either polarity must move.
+#. Write the edit as a script that finds every object by query
+   (``eco/chroma_bypass/edit.tcl``). It takes the nearest unused spares, reconnects
+   their pins, stitches each new flip-flop into a scan chain at its place in the
+   chain's clock arrival order, and removes the wires of every net whose pins
+   changed. A spare is a cell whose inputs are all on tie nets, so a used spare keeps
+   its name and counts as any other cell. The edit fails if a cell was added, removed,
+   moved or resized.
+#. Fix hold at the new pins with spare buffers, and setup with spares and routing.
+   The changed nets have no parasitics at this point, so the edit times them on
+   placement estimates with a 15 ps margin.
+#. Route the changed nets among the kept wires with ``flow/eco_route.tcl``, then run
+   ``flow/final.tcl`` and ``flow/gds.py`` as for the release. The final stage refuses
+   a route that left markers.
+#. Judge the change with its own sign-off configuration. ``[frozen]`` starts from the
+   release's final database and keeps ``base_layers``, ``placement``, ``ports``,
+   ``pins`` and ``outline``. Its ``layers`` are the power layers M8, V8 and M9 only,
+   since every signal layer may change. Goals of 0 cells added, removed, moved and
+   resized, and at most 150 rerouted nets, state the metal-only claim. Run the own
+   steps on the change's folder (``FINAL_DIR=build/eco1/flow``), and
+   ``compare-views`` with ``SAME_INTERFACE=1`` against the release's views.
+
+On the release 1.1 database the chroma bypass edit used 17 spares and changed 41 nets,
+and its route ended with no marker in four passes and 24 minutes, with 54 nets
+rerouted (``runs/eco1-chroma-bypass.rst``).
 
 ``final.tcl`` fills the rows with fillers of every flavour, so that each gap matches
 its neighbours' implant, and writes the final database, DEF and netlist before

@@ -322,6 +322,41 @@ gated leaf and as ungated on the free clock. Both must reach the specification's
 release 1.1 they read 99.37% (23,050 of 23,195 flip-flops) and 98.83% (23,050 of
 23,322). All 127 spare flip-flops ended as RVT.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds chroma bypass, bit 2 of configuration register 0x02 (Pixel input in
+the interface specification). It resets to 0, and a top that never writes it sees the
+block as in release 1.1. Setting it with bypass clear and history valid passes the
+chroma bands unfiltered; requests, write-backs and the rate are unchanged. Release 1.1
+ignores the bit.
+
+The change is made with the 1.1 spare cells and routing only. The cells, their places,
+the pins, the outline and the power layers are those of release 1.1, so the 1.1
+abstract and floorplan stand. ``make compare-views`` against the 1.1 views, with the
+interface held (``SAME_INTERFACE=1``), found the same LEF ``SIZE`` (302.454 x 153.9
+um), the same 637 pins and obstructions on all 15 layers, and an SS ``func`` model with
+the same ports and arc types. Six arcs moved by more than 0.5 ps:
+
+.. table:: Moves of the SS ``func`` model, release 1.2 against 1.1
+
+   ===========================  ===================  ======================
+   arc                          port                 release 1.1 to 1.2
+   ===========================  ===================  ======================
+   input setup, rise            ``scan_in[3]``       94.98 to 98.83 ps
+   input setup, fall            ``scan_in[3]``       122.62 to 125.85 ps
+   input hold, rise             ``scan_in[3]``       -47.92 to -51.61 ps
+   input hold, fall             ``scan_in[3]``       -61.77 to -64.63 ps
+   input hold, fall             ``s_pix_tuser[1]``   86.57 to 87.36 ps
+   input hold, rise             ``s_pix_tuser[0]``   57.56 to 58.11 ps
+   ===========================  ===================  ======================
+
+Chain 3 takes one of the four new flip-flops, which moves the ``scan_in[3]`` arcs.
+Every other value moved by less than 0.5 ps, the clock tree paths by 0.03 ps and the
+input capacitance by at most 0.02 fF, and no input gained or lost a hold delay cell.
+The moves are far inside every port's budget, and a top closed on the 1.1 models needs
+no change. The figures are from the change's build in ``runs/eco1-chroma-bypass.rst``.
+
 Changes from release 1.0.1
 --------------------------
 

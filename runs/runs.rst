@@ -117,7 +117,7 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    d7182ac  8          ``mctf_eco1`` bench             sign-off   --        --        --     --      --          lock, design, bench pass; 11 of 11 runs
    d7182ac  8          ``mctf_eco1`` mutants           sign-off   --        --        --     --      --          99.4% lines, 98.6% branches; mutants 29 of 30, 19 of 20
    d7182ac  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 9 passed, 0 failed in 20 min (eco1-ci added)
-   cb0be0c  8          ``make eco1``, first build      eco1       --        --        --     --      --          62 changed nets, 14 hold delays; ``chroma-bypass-layout.rst``
+   cb0be0c  8          ``make eco1``, first build      eco1       --        --        --     --      --          62 changed nets, 14 hold delays; ``eco1-chroma-bypass.rst``
    cb0be0c  8          ``make eco1``, ECO route        eco_route  --        --        --     0       --          four passes, 27 min, 19.6 GB; 77 nets rerouted
    cb0be0c  8          ``make eco1``, final            final      +10.1     0         +5.3   0       25,379      flow extraction, both corners
    8aa6e9d  8          ``make eco1``, second build     eco1       --        --        --     --      --          41 changed nets, 3 hold delays on placement estimates
@@ -164,7 +164,7 @@ Records:
 * ``chroma-bypass-patch.rst``: the patched RTL's synthesis, the ``mctf_eco1`` bench,
   coverage and mutants, and the chroma bypass runs failing on the release 1.1 RTL and
   netlist.
-* ``chroma-bypass-layout.rst``: the chroma bypass edit with spare cells on the release 1.1
+* ``eco1-chroma-bypass.rst``: the chroma bypass edit with spare cells on the release 1.1
   database, the route of the changed nets, timing against release 1.1, and the sign-off
   checks and own steps run on the ECO database.
 * ``spare-rule.rst``: the own scripts' spares decided by their connections, with the
