@@ -15,8 +15,9 @@ ECO1_RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(EC
   eco1-bench-netlist eco1-ci
 
 # Copy and patch only when a patch or a source changes
-# The copy reads the project's test cases through a link, for the runs started inside it
-$(ECO1_DIR)/src.inputs: $(ECO1_PATCHES) $(ECO1_SOURCES) FORCE
+# The copy reads the project's test cases through a link, for the runs started inside it.
+# The link is absolute, since build/ may itself be a link to another disk.
+$(ECO1_DIR)/src.inputs: $(ECO1_PATCHES) $(ECO1_SOURCES) $(ECO1_PATCH_DIR)/patch.mk FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1-src: sources or patches changed"; fi
@@ -26,7 +27,7 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/src.inputs $(ECO1_PATCH_DIR)/design_file.py
 	mkdir -p $(ECO1_SRC)
 	cp -a rtl tb model $(ECO1_SRC)/
 	rm -rf $(ECO1_SRC)/model/__pycache__
-	ln -s ../../../tests $(ECO1_SRC)/tests
+	ln -s $(CURDIR)/tests $(ECO1_SRC)/tests
 	for patch in $(ECO1_PATCHES); do \
 	  echo "eco1-src: applying $$patch"; \
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward --quiet < $$patch; \
