@@ -154,7 +154,22 @@ Release 1.2 plan
 
 Release 1.2 adds chroma bypass (register 0x02 bit 2) as a metal-only change of the
 release 1.1 database, made with its spare cells, and judges it with a sign-off
-configuration of its own, ``mctf_eco1``. A review of its plan found six faults.
+configuration of its own, ``mctf_eco1``. A review of its plan found six faults. The
+runs in the last column are recorded in ``runs/eco1-chroma-bypass.rst``,
+``runs/chroma-bypass-patch.rst`` and ``runs/spare-rule.rst`` for the integration build
+of commit 6714153:
+U1, the 24 select loads of the 12 chroma cones, all of one polarity in this netlist,
+moved, the three new bench runs passed on the ECO netlist and ``equiv`` passed;
+U2, the scan flush, the clock measurement, the floorplan check and the ``scan_en``
+arrival each counted the four new flip-flops (23,199 in 16 chains), and each script's
+self-test counts a used spare;
+U3, ``frozen`` passed with only M8, V8 and M9 listed, and 54 nets rerouted;
+U4, ``lock``, ``design`` and ``bench`` of ``mctf_eco1`` passed in CI with the patched
+copy, and the switch and reset runs failed on the 1.1 RTL and netlist;
+U5, the new flip-flops went into chains 3, 6, 9 and 12, and the chains stayed at 1,449
+to 1,450;
+U6, one ``--record`` run wrote the rows of ``mctf_eco1``, and the judged run's
+``record`` passed.
 
 .. table::
 

@@ -183,7 +183,67 @@ unknown in the 7,204 cycles after reset, on the patched RTL and on the ECO netli
 (bit 2 stays 0 there), gave 25.722 mW of standard-cell power at full load, an idle share of
 13.7% and a half-load share of 58.3% (release 1.1: 25.719 mW, 13.7%, 58.3%).
 
-Not run here: a whole ``signoff run signoff/mctf_eco1.toml``, so ``placement``, ``grid``,
-``power``, ``ir``, ``drc``, ``lvs``, ``gatesim``, ``structure``, ``crossings``, ``record`` and
-the goals that need their figures have no result on this database. ``record`` has no rows
-for ``mctf_eco1`` yet (design review U6).
+Whole sign-off on the integration build
+---------------------------------------
+
+The integration tree's build folder held the release 1.1 build of 3b52f3e, whose stages
+``make`` kept at commit 6714153. ``make eco1`` there gave the second build's edited
+database byte for byte (it was made once with the edit of 8aa6e9d and again with that
+of 50add21), and its ECO route ended with no marker after four passes (184, 31, 19 and
+0 markers) in 16 min 8 s, at a peak of 19.5 GB, with 15 of 113,005 kept wires changed.
+
+``signoff run signoff/mctf_eco1.toml --record`` on that build ended ``SIGNOFF PASS
+mctf_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` and
+wrote the 15 rows of ``mctf_eco1`` in ``runs/signoff.csv`` (design review U6). The
+judged run, ``make signoff-eco1``, then ended::
+
+   figures: bench_out_px_per_kcycle=489 bench_idle_start_ns=32718 bench_idle_end_ns=50498 synth_cells=1.0849e+05 die_area_um2=46548 core_area_um2=44595 cell_area_um2=17554 wire_length_um=7.2391e+05 power_mw=48.518 period_ns=0.889 setup_slack_ns=0.021647 hold_slack_ns=0.005327 timed_endpoints=1.2035e+05 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS mctf_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every check of release 1.1 passed on the change, with ``frozen`` (0 changes to the base
+layers, placement, ports, pins, outline, M8, V8 and M9) and the goals of 0 cells added,
+removed, moved or resized and 54 of at most 150 nets rerouted. Against release 1.1's
+sign-off of the same folder (``make signoff-mctf``, ``SIGNOFF PASS mctf: 29 passed``),
+the figures that moved are:
+
+.. table:: Sign-off figures that moved (release 1.1 and the change, same build folder)
+
+   ======================  ==============  ==============
+   figure                  release 1.1     change
+   ======================  ==============  ==============
+   registers               23,195          23,199
+   synthesized cells       108,448         108,490
+   timed endpoints         120,328         120,348
+   wire length (um)        723,385         723,907
+   vias                    1,157,194       1,157,580
+   sign-off power (mW)     48.515          48.518
+   VSS drop                1.470%          1.472%
+   setup at TT (ps)        157.8           159.0
+   setup at FF (ps)        214.7           214.9
+   clock-pin slew, TT      50.785 ps       50.832 ps
+   ======================  ==============  ==============
+
+The own steps ran beside it on ``FINAL_DIR=build/eco1/flow`` with the patched sources.
+``measure``, ``scan-flush``, ``xcheck``, ``views-check``, ``check-floorplan-final``,
+``scan-enable-arrival``, ``compare-views`` and ``eco1-bench-netlist`` passed, with the
+figures given above. ``power-shares`` failed::
+
+   power shares: FAIL no test cases in build/eco1/src/tests/cases
+
+The patched copy reached the test cases through the relative link
+``../../../tests``, which leads outside the project when ``build/`` is itself a link to
+another disk. Commit 161c807 makes the link absolute, and ``make power-shares`` with the
+same variables then passed::
+
+   measure: full_load_power_mw 25.722
+   measure: half_load_power_mw 14.988
+   measure: idle_power_mw 3.523
+   measure: idle_power_share_pct 13.7 (limit 15) PASS
+   measure: half_power_share_pct 58.3 (limit 60) PASS
+
+Those are the figures of release 1.1 (25.719 mW, 13.7% and 58.3%), from the patched
+bench's workload, half and idle runs, in which bit 2 stays 0.
+
+What this build does not show: it is not a clean build, since the release 1.1 stages
+were kept from the release build, and ``signoff run --release`` was not run on it. Both
+are left to the release run.

@@ -124,6 +124,12 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    8aa6e9d  8          ``make eco1``, ECO route        eco_route  --        --        --     0       --          four passes, 24 min, 19.6 GB; 54 nets rerouted
    8aa6e9d  8          ``make eco1``, final            final      +10.1     0         +5.3   0       25,379      flow extraction, both corners
    8aa6e9d  8          ``mctf_eco1`` equiv, frozen     sign-off   --        --        --     --      --          both pass; 0 cells added, removed, moved or resized
+   6714153  8          ``make eco1``, ECO route        eco_route  --        --        --     0       --          integration build; 184, 31, 19, 0 markers; 16 min, 19.5 GB
+   6714153  8          ``mctf_eco1`` ``--record``      sign-off   +21.6     0         +5.3   0       --          SIGNOFF PASS, 29 passed; 15 record rows written
+   6714153  8          ``make signoff-mctf``           sign-off   +21.6     0         +5.3   0       --          SIGNOFF PASS mctf, 29 passed; 8 of 8 own steps
+   6714153  8          ``make signoff-eco1``           sign-off   +21.6     0         +5.3   0       --          SIGNOFF PASS mctf_eco1, 30 passed; power-shares failed
+   161c807  8          ``make power-shares`` (eco1)    power      --        --        --     --      --          after the link fix: idle 13.7%, half load 58.3% of 25.722 mW
+   6714153  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 9 passed, 0 failed in 19 min 32 s
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for

@@ -27,6 +27,20 @@ on the same build ended `SIGNOFF PASS mctf: 29 passed` with the same figures. A 
 clean clone rebuilt every stage from its own empty `build/` and signed off with the
 same figures and a final layout that is the same DEF byte for byte.
 
+Release 1.2 adds chroma bypass (register 0x02 bit 2) as a metal-only change of the
+release 1.1 database, made with its spare cells and judged by its own sign-off
+configuration, `signoff/mctf_eco1.toml`. It is **built and judged but not yet
+released**: on the integration build of commit 6714153 (the 1.1 stages kept from the
+release build, the change's stages built from `make eco1`), `make signoff-mctf` ended
+`SIGNOFF PASS mctf: 29 passed` with 8 of 8 own steps, and `make signoff-eco1` ended
+`SIGNOFF PASS mctf_eco1: 30 passed`, `record` included, with 9 of 10 own steps; the
+tenth, `power-shares`, failed on a broken link to the test cases and passed when run
+again after the fix in commit 161c807 (`runs/eco1-chroma-bypass.rst`). The release run,
+a clean `make signoff` of the release commit from an empty `build/` with
+`signoff run --release` on `mctf_eco1`, and the tag `v1.2` are still to come, so
+release 1.1 stays the released build. Column "chroma bypass change" of the table gives
+the figures of that build.
+
 Release 1.1 rebuilds the layout for hand-off: the outline and every signal pin come
 from committed files, `scan_en` is timed in the `shift` mode through a scripted buffer
 tree, 127 groups of spare cells are placed for metal-only changes, the ECO route routes
@@ -39,39 +53,39 @@ power grid's via stacks remove the cause of the router marker that recurred in r
 
 Release 1.0.1, commit 96e4b80, tagged `v1.0.1` (`runs/release-1.0.1.rst`), stays
 buildable from its tag; its figures are in the table beside those of 1.1. Figures in
-this README come from the runs of those two commits named in the table; later commits
-change documents, records and scripts that no stage reads.
+this README come from the runs named in the table: those of the two release commits,
+and for the chroma bypass change those of the integration build of commit 6714153.
 
-| target | required | measured (release 1.0.1, commit 96e4b80) | release 1.1 (commit 3b52f3e) | run |
-|---|---|---|---|---|
-| rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (commit 2941049) | 489 at SAD_ELEMS = 8 | sign-off `goals`; `scripts/rate_check.sh` |
-| bench against the model | every run passes | 8 of 8 runs | 8 of 8 runs; the coarse-search bound of 504 cycles holds (`make bench-selftest` fails a slowed copy) | sign-off `bench` |
-| coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110, both proved equivalent by `make formal` (`runs/mutants-survivors.rst`) | 29 of 30 and 19 of 20; survivors 18 and 110 | sign-off `mutants` |
-| cells | about 110,000 at SAD_ELEMS = 8 | 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | 108,448 mapped cells; 113,431 placed, 1,524 of them spare cells | sign-off `size` |
-| outline | near 2:1, die 46,200 to 47,300 um2 | die 302.454 x 153.900 um (46,548 um2), the LEF's `SIZE`; core 298.134 x 149.580 um | the same die and core, and every pin at its rectangle in the pin map; LEF `SIZE`, pins and obstructions equal to 1.0.1's | sign-off `goals`, `views/mctf.lef` |
-| utilization | 54% at floorplan | 54.0% at floorplan, 56.8% routed | 54.0% at floorplan (54.4% with the spares), 56.7% routed | `make measure` |
-| setup, every mode and corner | met | +16.7 ps (SS, `func`), TT +157.3 ps, FF +217.3 ps | +21.6 ps (SS, `func`), TT +157.8 ps, FF +214.7 ps; `shift` at SS +7,150 ps, from `scan_en` | sign-off `slack` |
-| hold, every mode and corner | met | +6.4 ps (FF), SS +23.7 ps, TT +15.3 ps | +5.3 ps (FF), SS +26.1 ps, TT +14.0 ps | sign-off `slack` |
-| slew, capacitance | Liberty's and the SDC's limits | met: worst 288.3 ps of 320 ps, 16.33 fF of 23.04 fF | met: worst 290.6 ps of 320 ps, 16.40 fF of 23.04 fF | sign-off `electrical` |
-| port budgets | 355 ps pixel, 445 ps history links | met in both modes; the sign-off constraints hold 526 history port delays at 445 ps | met in both modes | sign-off `sdc`, `slack`, `clocks` |
-| insertion delay over all sinks | at most 350 ps | SS 253.8 to 327.8 ps, TT 203.4 to 265.0 ps, FF 179.1 to 233.6 ps | SS 253.4 to 325.3 ps, TT 203.5 to 262.7 ps, FF 178.5 to 231.5 ps | `make measure` |
-| skew over all sinks | at most 80 ps | SS 74.0 ps, TT 61.6 ps, FF 54.5 ps | SS 71.9 ps, TT 59.3 ps, FF 53.1 ps (the first build of the flow, 8a7c14e: 65.3 ps at SS) | `make measure` |
-| clock-pin slew | at most 60 ps | 45.0 ps at TT, 0 of 23,195 pins over | 50.8 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
-| port registers near the mean arrival | within 44.5 ps | 35.1 ps at SS, 27.0 ps at TT, 21.2 ps at FF | 33.4 ps at SS, 25.6 ps at TT, 20.4 ps at FF | sign-off `clocks` |
-| routing | no marker | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | sign-off `routing` |
-| DRC | no rule beyond a stock block's | 0 in 100 of 496 windows; 0 in another 100 with `--seed 2` on the same GDS (clean build of de214b9) | 0 in 100 of 496 windows | sign-off `drc` |
-| LVS | clean | clean (7 of 7 items) | clean (7 of 7 items) | sign-off `lvs` |
-| static IR drop | 3% per rail | VDD 0.83% (5.21 mV), VSS 1.17% (7.40 mV) | VDD 0.80% (5.02 mV), VSS 1.47% (9.26 mV) | sign-off `ir` |
-| SLVT share | at most 35% of cells | 1.86% (2,081 of 111,828) | 1.86% (2,115 of 113,431) | `make measure` |
-| flip-flops behind clock gates | at least 92% | 99.37% (23,050 of 23,195) | 99.37% (23,050 of 23,195); 98.83% with the 127 spare flip-flops | `make measure` |
-| power at full load, SS | reported | typical 30.69 mW (cells 25.69, macros 5.00); budget 48.49 mW (cells 25.41, macros 5.08 and the specification's 18.0 mW allowance) | cells 25.72 mW; sign-off 48.52 mW | `make power-shares`; sign-off `power` |
-| idle power | at most 15% of full load | 13.6% (3.50 mW) | 13.7% (3.52 mW) | `make power-shares` |
-| half-load power | at most 60% of full load | 58.2% (14.97 mW) | 58.3% (14.99 mW) | `make power-shares` |
-| scan flush | every chain shifts | 16 chains, 23,195 flip-flops, 0 mismatches | 16 chains, 23,195 flip-flops, 0 mismatches; 127 spare flip-flops left out | `make scan-flush` |
-| control outputs after reset | never unknown | none unknown in 7,204 cycles, on the RTL and the netlist | none unknown in 7,204 cycles, on the RTL and the netlist | `make xcheck` |
-| netlist checks | pass | size, structure, equiv, rtl, crossings and gatesim (16 of 16) pass | size, structure, equiv, rtl, crossings and gatesim pass, with the spares | sign-off |
-| hand-off views | LEF true to the GDS, every timed port with its arcs | pass; 590 ports with their arcs in each `func` model, 606 in each `shift` model | pass; 590 ports in each `func` model, 607 in each `shift` model (`scan_en` added) | `make views-check` |
+| target | required | measured (release 1.0.1, commit 96e4b80) | release 1.1 (commit 3b52f3e) | chroma bypass change (build of commit 6714153, not released) | run |
+|---|---|---|---|---|---|
+| rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (commit 2941049) | 489 at SAD_ELEMS = 8 | 489 at SAD_ELEMS = 8 | sign-off `goals`; `scripts/rate_check.sh` |
+| bench against the model | every run passes | 8 of 8 runs | 8 of 8 runs; the coarse-search bound of 504 cycles holds (`make bench-selftest` fails a slowed copy) | 11 of 11 runs (the eight of 1.1 and `chroma_switch`, `chroma_ignored`, `chroma_reset`); the three new runs pass on the ECO netlist, and the switch and reset runs fail on the 1.1 RTL and netlist | sign-off `bench` |
+| coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches, of the patched RTL | sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110, both proved equivalent by `make formal` (`runs/mutants-survivors.rst`) | 29 of 30 and 19 of 20; survivors 18 and 110 | 29 of 30 and 19 of 20 on the patched RTL; survivors 18 and 110 | sign-off `mutants` |
+| cells | about 110,000 at SAD_ELEMS = 8 | 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | 108,448 mapped cells; 113,431 placed, 1,524 of them spare cells | 108,490 mapped cells and 23,199 flip-flops from the patched RTL; 113,431 placed, 17 spare cells used, 0 cells added, removed, moved or resized | sign-off `size` |
+| outline | near 2:1, die 46,200 to 47,300 um2 | die 302.454 x 153.900 um (46,548 um2), the LEF's `SIZE`; core 298.134 x 149.580 um | the same die and core, and every pin at its rectangle in the pin map; LEF `SIZE`, pins and obstructions equal to 1.0.1's | the 1.1 die, core, pins and power layers (`frozen`); LEF `SIZE`, pins and obstructions equal to 1.1's | sign-off `goals`, `views/mctf.lef` |
+| utilization | 54% at floorplan | 54.0% at floorplan, 56.8% routed | 54.0% at floorplan (54.4% with the spares), 56.7% routed | 56.7% routed | `make measure` |
+| setup, every mode and corner | met | +16.7 ps (SS, `func`), TT +157.3 ps, FF +217.3 ps | +21.6 ps (SS, `func`), TT +157.8 ps, FF +214.7 ps; `shift` at SS +7,150 ps, from `scan_en` | +21.6 ps (SS, `func`), TT +159.0 ps, FF +214.9 ps | sign-off `slack` |
+| hold, every mode and corner | met | +6.4 ps (FF), SS +23.7 ps, TT +15.3 ps | +5.3 ps (FF), SS +26.1 ps, TT +14.0 ps | +5.3 ps (FF), SS +26.1 ps, TT +14.0 ps | sign-off `slack` |
+| slew, capacitance | Liberty's and the SDC's limits | met: worst 288.3 ps of 320 ps, 16.33 fF of 23.04 fF | met: worst 290.6 ps of 320 ps, 16.40 fF of 23.04 fF | met: worst 290.6 ps of 320 ps, 16.40 fF of 23.04 fF | sign-off `electrical` |
+| port budgets | 355 ps pixel, 445 ps history links | met in both modes; the sign-off constraints hold 526 history port delays at 445 ps | met in both modes | met in both modes | sign-off `sdc`, `slack`, `clocks` |
+| insertion delay over all sinks | at most 350 ps | SS 253.8 to 327.8 ps, TT 203.4 to 265.0 ps, FF 179.1 to 233.6 ps | SS 253.4 to 325.3 ps, TT 203.5 to 262.7 ps, FF 178.5 to 231.5 ps | SS 253.5 to 325.3 ps, TT 203.5 to 262.7 ps, FF 178.5 to 231.6 ps, the four new flip-flops counted | `make measure` |
+| skew over all sinks | at most 80 ps | SS 74.0 ps, TT 61.6 ps, FF 54.5 ps | SS 71.9 ps, TT 59.3 ps, FF 53.1 ps (the first build of the flow, 8a7c14e: 65.3 ps at SS) | SS 71.9 ps, TT 59.3 ps, FF 53.1 ps | `make measure` |
+| clock-pin slew | at most 60 ps | 45.0 ps at TT, 0 of 23,195 pins over | 50.8 ps at TT, 0 of 23,195 pins over | 50.8 ps at TT, 0 of 23,199 pins over | sign-off `clocks` |
+| port registers near the mean arrival | within 44.5 ps | 35.1 ps at SS, 27.0 ps at TT, 21.2 ps at FF | 33.4 ps at SS, 25.6 ps at TT, 20.4 ps at FF | 33.4 ps at SS, 25.6 ps at TT, 20.4 ps at FF | sign-off `clocks` |
+| routing | no marker | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts; 54 nets rerouted (at most 150) | sign-off `routing` |
+| DRC | no rule beyond a stock block's | 0 in 100 of 496 windows; 0 in another 100 with `--seed 2` on the same GDS (clean build of de214b9) | 0 in 100 of 496 windows | 0 in 100 of 496 windows | sign-off `drc` |
+| LVS | clean | clean (7 of 7 items) | clean (7 of 7 items) | clean (7 of 7 items) | sign-off `lvs` |
+| static IR drop | 3% per rail | VDD 0.83% (5.21 mV), VSS 1.17% (7.40 mV) | VDD 0.80% (5.02 mV), VSS 1.47% (9.26 mV) | VDD 0.80% (5.02 mV), VSS 1.47% (9.27 mV) | sign-off `ir` |
+| SLVT share | at most 35% of cells | 1.86% (2,081 of 111,828) | 1.86% (2,115 of 113,431) | 1.86% (2,115 of 113,431) | `make measure` |
+| flip-flops behind clock gates | at least 92% | 99.37% (23,050 of 23,195) | 99.37% (23,050 of 23,195); 98.83% with the 127 spare flip-flops | 99.37% (23,053 of 23,199); 98.85% with the 123 spare flip-flops left | `make measure` |
+| power at full load, SS | reported | typical 30.69 mW (cells 25.69, macros 5.00); budget 48.49 mW (cells 25.41, macros 5.08 and the specification's 18.0 mW allowance) | cells 25.72 mW; sign-off 48.52 mW | cells 25.72 mW (`make power-shares` after commit 161c807); sign-off 48.52 mW | `make power-shares`; sign-off `power` |
+| idle power | at most 15% of full load | 13.6% (3.50 mW) | 13.7% (3.52 mW) | 13.7% (3.52 mW) | `make power-shares` |
+| half-load power | at most 60% of full load | 58.2% (14.97 mW) | 58.3% (14.99 mW) | 58.3% (14.99 mW) | `make power-shares` |
+| scan flush | every chain shifts | 16 chains, 23,195 flip-flops, 0 mismatches | 16 chains, 23,195 flip-flops, 0 mismatches; 127 spare flip-flops left out | 16 chains, 23,199 flip-flops, 0 mismatches | `make scan-flush` |
+| control outputs after reset | never unknown | none unknown in 7,204 cycles, on the RTL and the netlist | none unknown in 7,204 cycles, on the RTL and the netlist | none unknown in 7,204 cycles, on the patched RTL and the ECO netlist | `make xcheck` |
+| netlist checks | pass | size, structure, equiv, rtl, crossings and gatesim (16 of 16) pass | size, structure, equiv, rtl, crossings and gatesim pass, with the spares | size, structure, equiv (against the patched RTL's synthesis), rtl, crossings, gatesim and frozen pass | sign-off |
+| hand-off views | LEF true to the GDS, every timed port with its arcs | pass; 590 ports with their arcs in each `func` model, 606 in each `shift` model | pass; 590 ports in each `func` model, 607 in each `shift` model (`scan_en` added) | pass; 607 ports in each `shift` model; the SS `func` model has 1.1's arcs, six values moved by 0.5 to 3.9 ps | `make views-check` |
 
 ## What is closed and what is open
 
@@ -103,7 +117,21 @@ own and the ECO route of the changed nets only; the via stack keep-outs and end 
 the bench's coarse-search bound; the comparison of the views with those of 1.0.1
 (`make compare-views`).
 
-Open: nothing is in `signoff/pending`.
+Closed for release 1.2: chroma bypass in the register table and the specification's
+blend section, and the review of its plan (`doc/design_review.rst`, U1 to U6); the RTL,
+model and bench patches in `eco/chroma_bypass/`, applied to a copy by `make eco1-src`,
+with three new bench runs that fail on the 1.1 RTL and netlist
+(`runs/chroma-bypass-patch.rst`); the edit with 17 spare cells, its route among the
+kept wires and its views (`make eco1`, `make eco1-views`, `runs/eco1-chroma-bypass.rst`);
+the own scripts deciding a spare by its tie nets, each with a self-test on a used
+spare (`runs/spare-rule.rst`); `signoff/mctf_eco1.toml` with its `record` rows;
+`make signoff` judging both configurations; CI running the patch's `lock`, `design`
+and `bench` checks (`make eco1-ci`).
+
+Open: the release 1.2 run (a clean `make signoff` of the release commit with both
+verdicts, `signoff run signoff/mctf_eco1.toml --release`, the hand-off of the ECO
+database's views, `runs/release-1.2.rst` and the tag `v1.2`). Nothing is in
+`signoff/pending`.
 
 Weaknesses, not misses:
 
@@ -126,6 +154,15 @@ Weaknesses, not misses:
   formal proves both equivalent on every reachable state, but the step from the
   free-running to the gated blend clock and the top-level wiring rest on reading
   (runs/mutants-survivors.rst).
+* A second draw of mutants (`--seed 2`, not the judged draw) catches 24 of 30, under
+  the 26 that sign-off asks, on the release 1.1 and the patched configuration alike,
+  with the same eight survivors, all in release 1.1 logic (`runs/chroma-bypass-patch.rst`).
+* The reset value of chroma bypass cannot be seen at the ports: after a reset, bypass is
+  set, and only a write of register 0x02, which also writes bit 2, makes bit 2 matter.
+  No test shows the reset value (`doc/bench.rst`).
+* The edit times hold at the new pins on placement estimates with a 15 ps margin, since
+  the changed nets have no parasitics until they are routed; the least hold slack at
+  those pins on the routed wires was 14.8 ps.
 * The bench bounds a tile's whole coarse search (seven passes, 504 cycles), not each
   pass, because sign-off's `design` check allows no reference inside the design
   (`doc/bench.rst`).
@@ -157,8 +194,9 @@ timing-driven pass) with the floorplan check, the via stack keep-out check, thei
 self-tests and `signoff run --early` on the placed database, the bench's coarse-search
 bound against a slowed copy of the RTL (`make bench-selftest`), the proofs about the two mutant survivors (`make formal`) and their
 self-test, the four-state check of the RTL with its self-test, and the chroma bypass
-steps of release 1.2 (`make eco1-ci`). It ends with a line
-`test: N passed, N failed`.
+steps of release 1.2 (`make eco1-ci`, with all eleven bench runs of `mctf_eco1`). It ends with a line
+`test: N passed, N failed`. In a clean clone of commit 6714153 with an empty `HOME` it
+ended `test: 9 passed, 0 failed` in 19 min 32 s.
 
 The full flow is `make final`: it runs every stage and the two ECO stages after the
 detailed route (`make eco eco_route`), which extract the routed wires in a session of
@@ -169,10 +207,13 @@ markers, a second round of the same two scripts reads its database and its marke
 report (`make eco_route2`). `make final ROUTED_STAGE=route` takes the detailed route's
 database instead. `make views` writes
 the hand-off views (GDS, LEF, Liberty for SS, TT and FF in both modes, netlists, SPEF
-and SDC), and `make picture` the two pictures. `make signoff` builds all of it, runs
-the sign-off command and beside it the project's own steps (`make measure`,
-`scan-flush`, `power-shares`, `xcheck` and `views-check`), and prints one line for
-each; only `SIGNOFF PASS` counts as a pass. It took 2 h 45 min for release 1.1 from an
+and SDC), and `make picture` the two pictures. `make signoff` builds all of it and the
+chroma bypass change, and judges each database in turn (`make signoff-mctf`, `make
+signoff-eco1`): the sign-off command runs and beside it the project's own steps
+(`make measure`, `scan-flush`, `power-shares`, `xcheck`, `views-check`,
+`check-floorplan-final` and `scan-enable-arrival`, and for the change also
+`compare-views` against 1.1 and the new bench runs on the ECO netlist), and it prints
+one line for each; only `SIGNOFF PASS` counts as a pass. It took 2 h 45 min for release 1.1 from an
 empty `build/` (`runs/release-1.1.rst`), 3 h 37 min for release 1.0.1, and about nine
 hours for an earlier build on a slower 15-core machine (`runs/clean-build.rst`);
 each stage keeps its database, and the command started again takes the build up from
