@@ -244,6 +244,10 @@ same variables then passed::
 Those are the figures of release 1.1 (25.719 mW, 13.7% and 58.3%), from the patched
 bench's workload, half and idle runs, in which bit 2 stays 0.
 
+``signoff run signoff/mctf_eco1.toml --release`` on the same build, as a trial of the
+release bars, ended ``SIGNOFF PASS mctf_eco1: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`` with the same figures line, in about 32 minutes.
+
 What this build does not show: it is not a clean build, since the release 1.1 stages
-were kept from the release build, and ``signoff run --release`` was not run on it. Both
-are left to the release run.
+were kept from the release build. The clean build and its ``--release`` run are left to
+the release run.

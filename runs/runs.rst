@@ -130,6 +130,8 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    6714153  8          ``make signoff-eco1``           sign-off   +21.6     0         +5.3   0       --          SIGNOFF PASS mctf_eco1, 30 passed; power-shares failed
    161c807  8          ``make power-shares`` (eco1)    power      --        --        --     --      --          after the link fix: idle 13.7%, half load 58.3% of 25.722 mW
    6714153  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 9 passed, 0 failed in 19 min 32 s
+   6714153  8          ``mctf_eco1`` ``--release``     sign-off   +21.6     0         +5.3   0       --          trial on the integration build; SIGNOFF PASS, 30 passed, about 32 min
+   93bd10b  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 9 passed, 0 failed in 17 min 51 s
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for

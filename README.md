@@ -35,7 +35,9 @@ release build, the change's stages built from `make eco1`), `make signoff-mctf` 
 `SIGNOFF PASS mctf: 29 passed` with 8 of 8 own steps, and `make signoff-eco1` ended
 `SIGNOFF PASS mctf_eco1: 30 passed`, `record` included, with 9 of 10 own steps; the
 tenth, `power-shares`, failed on a broken link to the test cases and passed when run
-again after the fix in commit 161c807 (`runs/eco1-chroma-bypass.rst`). The release run,
+again after the fix in commit 161c807. A trial of `signoff run
+signoff/mctf_eco1.toml --release` on that build ended `SIGNOFF PASS mctf_eco1: 30
+passed` (`runs/eco1-chroma-bypass.rst`). The release run,
 a clean `make signoff` of the release commit from an empty `build/` with
 `signoff run --release` on `mctf_eco1`, and the tag `v1.2` are still to come, so
 release 1.1 stays the released build. Column "chroma bypass change" of the table gives
