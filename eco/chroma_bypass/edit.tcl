@@ -42,7 +42,7 @@ puts "eco1: recorded [array size before_cell] cells and [array size before_net] 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 global_route -start_incremental
 
-# Helpers
+# Queries on the database
 
 # Find the flip-flop of an RTL register bit by its name, written as in the RTL
 # The netlist escapes the brackets and appends the register kind after a dollar sign.
