@@ -17,9 +17,8 @@ SIGNOFF := signoff run signoff/mctf.toml -j 8
 B := $(BUILD_DIR)
 
 # The own steps judge the final database, netlist, parasitics and views in FINAL_DIR, and
-# take the bench from SOURCE_ROOT and the RTL file list from DESIGN_FILE. For the ECO
-# database: FINAL_DIR=build/eco1/flow SOURCE_ROOT=build/eco1/src DESIGN_FILE=build/eco1/design.json.
-# Their work folders then sit beside FINAL_DIR, and the Liberty copies stay in $(B)/lib.
+# take the bench from SOURCE_ROOT and the RTL file list from DESIGN_FILE. Their work folders
+# sit beside FINAL_DIR, and the Liberty copies stay in $(B)/lib.
 FINAL_DIR ?= $(B)
 SOURCE_ROOT ?= .
 DESIGN_FILE ?= design.json
@@ -334,63 +333,39 @@ ci-flow:
 
 test:
 	@passed=0; failed=0; \
-	for step in model-test ci-checks bench-selftest formal formal-selftest ci-flow xcheck-rtl xcheck-selftest eco1-ci; do \
+	for step in model-test ci-checks bench-selftest formal formal-selftest ci-flow xcheck-rtl xcheck-selftest; do \
 	  echo "test: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: $$step failed"; fi; \
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from a clean build: the command, and beside it the project's own measurements,
-# for release 1.1's database (mctf) and for the chroma bypass ECO database (mctf_eco1)
-# Only SIGNOFF PASS counts as a pass. Each step's log is kept in build/signoff-steps and
-# build/signoff-eco1-steps. The command runs in the background while the steps run one
-# after another.
+# Full sign-off from a clean build: the command, and beside it the project's own measurements
+# Only SIGNOFF PASS counts as a pass. Each step's log is kept in build/signoff-steps. The
+# command runs in the background while the steps run one after another.
 SIGNOFF_STEPS := measure scan-flush power-shares xcheck views-check check-floorplan-final scan-enable-arrival
-ECO1_VARS := FINAL_DIR=build/eco1/flow SOURCE_ROOT=build/eco1/src DESIGN_FILE=build/eco1/design.json
-ECO1_SIGNOFF_STEPS := $(SIGNOFF_STEPS) compare-views eco1-bench-netlist
-ECO1_STEP_VARS := $(ECO1_VARS) OLD_VIEWS=build/flow/views SAME_INTERFACE=1
-
-# usage: $(call signoff_judge,CONFIGURATION,OUT,STEPS_DIR,STEPS,STEP_VARS)
-define signoff_judge
-	mkdir -p $(3); failed=0; summary=""; \
-	signoff run $(1) -j 8 --out $(2) > $(3)/signoff.log 2>&1 & signoff_pid=$$!; \
-	for step in $(4); do \
-	  echo "signoff: $(1): running $$step"; \
-	  if $(MAKE) --no-print-directory $$step $(5) > $(3)/$$step.log 2>&1; then state=pass; \
-	  else state=fail; failed=$$((failed + 1)); fi; \
-	  summary="$$summary\n$$step: $$state ($(3)/$$step.log)"; \
-	done; \
-	echo "signoff: $(1): waiting for the sign-off run"; \
-	wait $$signoff_pid || true; \
-	tail -40 $(3)/signoff.log; \
-	verdict=$$(grep -o '^SIGNOFF [A-Z]*.*' $(3)/signoff.log | tail -1 || true); \
-	case "$$verdict" in "SIGNOFF PASS"*) state=pass ;; *) state=fail; failed=$$((failed + 1)) ;; esac; \
-	summary="signoff: $$state ($${verdict:-no verdict}, $(3)/signoff.log)$$summary"; \
-	printf "$$summary\n" | tee $(3)/summary.txt; \
-	echo "signoff: $(1): $$failed of $$(( $(words $(4)) + 1 )) steps failed" | tee -a $(3)/summary.txt; \
-	test $$failed -eq 0
-endef
-
-# Both databases are judged one after the other, each sign-off run beside its own steps,
-# and both are judged even when the first fails
-.PHONY: signoff-mctf signoff-eco1
-signoff-mctf: final views
-	@$(call signoff_judge,signoff/mctf.toml,build/signoff-full,build/signoff-steps,$(SIGNOFF_STEPS),)
-
-signoff-eco1: eco1 eco1-views eco1-synth
-	@$(call signoff_judge,signoff/mctf_eco1.toml,build/signoff-eco1-full,build/signoff-eco1-steps,$(ECO1_SIGNOFF_STEPS),$(ECO1_STEP_VARS))
 
 signoff: final views
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-mctf || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-eco1 || failed=$$((failed + 1)); \
-	cat build/signoff-steps/summary.txt build/signoff-eco1-steps/summary.txt 2>/dev/null || true; \
-	echo "signoff: $$failed of 2 configurations failed"; \
+	@mkdir -p build/signoff-steps; failed=0; summary=""; \
+	signoff run signoff/mctf.toml -j 8 --out build/signoff-full > build/signoff-steps/signoff.log 2>&1 & signoff_pid=$$!; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/signoff-steps/$$step.log 2>&1; then state=pass; \
+	  else state=fail; failed=$$((failed + 1)); fi; \
+	  summary="$$summary\n$$step: $$state (build/signoff-steps/$$step.log)"; \
+	done; \
+	echo "signoff: waiting for the sign-off run"; \
+	wait $$signoff_pid || true; \
+	tail -40 build/signoff-steps/signoff.log; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*.*' build/signoff-steps/signoff.log | tail -1 || true); \
+	case "$$verdict" in "SIGNOFF PASS"*) state=pass ;; *) state=fail; failed=$$((failed + 1)) ;; esac; \
+	summary="signoff: $$state ($${verdict:-no verdict}, build/signoff-steps/signoff.log)$$summary"; \
+	printf "$$summary\n" | tee build/signoff-steps/summary.txt; \
+	echo "signoff: $$failed of $$(( $(words $(SIGNOFF_STEPS)) + 1 )) steps failed" | tee -a build/signoff-steps/summary.txt; \
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(B) build/eco1 build/signoff-ci build/signoff-early build/signoff-full build/signoff-eco1-full $(FORMAL_DIR) $(FORMAL_DIR)-selftest
+	rm -rf $(B) build/signoff-ci build/signoff-early build/signoff-full $(FORMAL_DIR) $(FORMAL_DIR)-selftest
 
 FORCE:
 
@@ -523,6 +498,3 @@ stack-pins-selftest:
 bench-selftest:
 	scripts/bench_selftest.sh build/bench-selftest
 
-# Release 1.2 chroma bypass
-include eco/chroma_bypass/patch.mk
-include eco/chroma_bypass/layout.mk

@@ -67,7 +67,10 @@
       "+test=config +seed=2",
       "+test=reset",
       "+test=edges +seed=3",
-      "+test=bypass +seed=4"
+      "+test=bypass +seed=4",
+      "+test=chroma_switch +cases=tests/cases/chroma_bypass",
+      "+test=chroma_ignored +cases=tests/cases/chroma_bypass +seed=5",
+      "+test=chroma_reset +cases=tests/cases/chroma_bypass"
     ]
   },
   "spec": "doc/spec.rst",

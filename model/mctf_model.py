@@ -370,6 +370,7 @@ class Configuration:
         self.height = 2
         self.bypass = 1
         self.history_valid = 0
+        self.chroma_bypass = 0
         self.inverse_noise = [0] * 6
         self.gate = [0] * GATE_ENTRIES
 
@@ -379,6 +380,7 @@ class Configuration:
         other.height = self.height
         other.bypass = self.bypass
         other.history_valid = self.history_valid
+        other.chroma_bypass = self.chroma_bypass
         other.inverse_noise = list(self.inverse_noise)
         other.gate = list(self.gate)
         return other
@@ -391,6 +393,7 @@ class Configuration:
         elif address == 0x02:
             self.bypass = data & 1
             self.history_valid = (data >> 1) & 1
+            self.chroma_bypass = (data >> 2) & 1
         elif 0x08 <= address <= 0x0D:
             self.inverse_noise[address - 0x08] = data & 0xFF
         elif 0x20 <= address <= 0x3F:
@@ -406,6 +409,7 @@ class Configuration:
         value |= self.bypass << 305
         value |= self.height << 306
         value |= self.width << 313
+        value |= self.chroma_bypass << 320
         return value
 
     def filtering(self):
@@ -762,6 +766,9 @@ class BlockModel:
         for level in (2, 1, 0):
             for chroma in (0, 1):
                 current = pyramid.band[level][chroma]
+                if chroma and config.chroma_bypass:
+                    new_bands[level][chroma] = [list(row) for row in current]
+                    continue
                 inverse_noise = config.inverse_noise[2 * level + chroma]
                 quarter_x, quarter_y = quarter_position(vector0[0], vector0[1], level, chroma)
                 fraction_x, fraction_y = quarter_x & 3, quarter_y & 3

@@ -538,6 +538,114 @@ def test_bypass_segment_returns_the_input():
     assert len(result["requests"]) == 16 * 4
 
 
+
+# Chroma bypass (register 0x02 bit 2)
+
+def test_chroma_bypass_register_bit():
+    config = model.Configuration()
+    assert config.chroma_bypass == 0
+    config.write(0x02, 6)
+    assert (config.bypass, config.history_valid, config.chroma_bypass) == (0, 1, 1)
+    record = config.record()
+    assert (record >> 320) & 1 == 1
+    assert (record >> 304) & 3 == 1
+    assert record >> 321 == 0
+    assert config.copy().chroma_bypass == 1
+    config.write(0x02, 2)
+    assert config.chroma_bypass == 0
+    assert config.record() >> 320 == 0
+
+
+def filtered_program(rng, values, noise=24, weight=96):
+    program = model.configuration_beats(
+        [(0x08 + n, noise) for n in range(6)] + [(0x20 + n, weight + 4 * n) for n in range(32)])
+    for number, value in enumerate(values):
+        if value is not None:
+            program += model.configuration_beats([(0x02, value)])
+        program += tile_beats(rng, number == 0)
+    return program
+
+
+def simulate(values, seed=21):
+    return model.BlockModel().simulate(filtered_program(random.Random(seed), values))[0]
+
+
+def luma_of(words):
+    return [word & 0x3FF for word in words]
+
+
+def chroma_of(words):
+    return [(word >> 16) & 0x3FF for word in words]
+
+
+def test_chroma_bypass_passes_chroma_and_blends_luma():
+    filtered = simulate([2, None])
+    passed = simulate([6, None])
+    sent = [beat & 0xFFFFFFFF for tile in passed["segment"].tiles for beat in tile.beats]
+    assert chroma_of(passed["out"]) == chroma_of(sent)
+    assert chroma_of(filtered["out"]) != chroma_of(sent)
+    assert luma_of(passed["out"]) == luma_of(filtered["out"])
+    assert luma_of(filtered["out"]) != luma_of(sent)
+    assert passed["requests"] == filtered["requests"]
+
+    # Write-back: luma bands as filtered, chroma bands the tile's current bands
+    expected = []
+    position = 0
+    for tile in passed["segment"].tiles:
+        luma = reshape_tile([beat & 0x3FF for beat in tile.beats])
+        chroma = reshape_tile([(beat >> 16) & 0x3FF for beat in tile.beats])
+        pyramid = model.Pyramid(luma, chroma)
+        for level in (2, 1, 0):
+            for chroma_band in (0, 1):
+                beats = model.pack_beats(model.flatten(pyramid.band[level][chroma_band]))
+                count = len(beats)
+                expected.append(filtered["write_back"][position])
+                if chroma_band:
+                    expected += [(1 if n == count - 1 else 0, beat) for n, beat in enumerate(beats)]
+                else:
+                    expected += filtered["write_back"][position + 1:position + 1 + count]
+                position += 1 + count
+    assert position == len(filtered["write_back"])
+    assert passed["write_back"] == expected
+    assert passed["write_back"] != filtered["write_back"]
+
+
+def reshape_tile(samples):
+    return [samples[32 * row:32 * (row + 1)] for row in range(32)]
+
+
+def test_chroma_bypass_without_filtering_changes_nothing():
+    # History not valid, bypass set, and both
+    for value in (0, 1, 3):
+        plain = simulate([value, None], seed=22)
+        marked = simulate([value | 4, None], seed=22)
+        assert marked["out"] == plain["out"]
+        assert marked["write_back"] == plain["write_back"]
+        assert marked["requests"] == plain["requests"]
+        sent = [beat & 0xFFFFFFFF for tile in marked["segment"].tiles for beat in tile.beats]
+        assert [word & 0xFFFFFFFF for word in marked["out"]] == sent
+
+
+def test_chroma_bypass_applies_from_the_next_tile():
+    result = simulate([2, 6, 2, 6], seed=23)
+    tiles = result["segment"].tiles
+    assert [tile.config.chroma_bypass for tile in tiles] == [0, 1, 0, 1]
+    for tile in tiles:
+        same = chroma_of(tile.output) == chroma_of([beat & 0xFFFFFFFF for beat in tile.beats])
+        assert same == bool(tile.config.chroma_bypass)
+
+
+def test_chroma_bypass_returns_to_zero_at_reset():
+    rng = random.Random(24)
+    program = filtered_program(rng, [6])
+    program.append(("reset", 1, model.RESET_AT_ONCE))
+    program += model.configuration_beats([(0x02, 2)])
+    program += tile_beats(rng, True)
+    segments = model.BlockModel().parse(program)
+    assert segments[0].tiles[0].config.chroma_bypass == 1
+    assert segments[1].tiles[0].config.chroma_bypass == 0
+
+
 if __name__ == "__main__":
     passed = 0
     failed = 0

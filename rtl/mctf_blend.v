@@ -255,6 +255,7 @@ module mctf_blend (
   wire [7:0]   luma_noise = cfg[256 + 16 * issue_level +: 8];
   wire [7:0]   chroma_noise = cfg[264 + 16 * issue_level +: 8];
   wire         passthrough = cfg[305] || !cfg[304];
+  wire         chroma_passthrough = passthrough | cfg[320];
   wire         luma_new_valid;
   wire [11:0]  luma_new;
   wire [11:0]  chroma_new;
@@ -279,7 +280,7 @@ module mctf_blend (
     .current(chroma_current),
     .predicted(chroma_prediction),
     .noise(chroma_noise),
-    .passthrough(passthrough),
+    .passthrough(chroma_passthrough),
     .gate(cfg[255:0]),
     .out_valid(),
     .out_data(chroma_new)

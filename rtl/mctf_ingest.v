@@ -36,6 +36,7 @@ module mctf_ingest (
   reg [6:0] height;
   reg bypass;
   reg history_valid;
+  reg chroma_bypass;
   reg [47:0] inverse_noise;
   reg [255:0] gate_table;
 
@@ -166,9 +167,11 @@ module mctf_ingest (
       if (!rst_n) begin
         bypass <= 1'b1;
         history_valid <= 1'b0;
+        chroma_bypass <= 1'b0;
       end else begin
         bypass <= data[0];
         history_valid <= data[1];
+        chroma_bypass <= data[2];
       end
     end
   end
@@ -208,7 +211,7 @@ module mctf_ingest (
   assign pix_first = beat_first;
   assign pix_last = beat_last;
   assign pix_fstart = beat_fstart;
-  assign cfg_w = {6'd0, width, height, bypass, history_valid, inverse_noise, gate_table};
+  assign cfg_w = {5'd0, chroma_bypass, width, height, bypass, history_valid, inverse_noise, gate_table};
   assign in_active = active;
 
 endmodule

@@ -86,7 +86,7 @@ module mctf_sched (
   reg  [6:0]  ingest_tx;
   reg  [6:0]  ingest_ty;
   reg  [15:0] ingest_tidx;
-  reg  [319:0] cfg_i;
+  reg  [320:0] cfg_i;
   reg         open_held;
 
   // MOTION stage
@@ -95,14 +95,14 @@ module mctf_sched (
   reg         motion_w1_sent;
   reg         motion_w0_sent;
   reg         m_fstart;
-  reg  [319:0] cfg_m;
+  reg  [320:0] cfg_m;
 
   // BLEND stage
   reg         blend_full;
   reg         blend_finished;
   reg         blend_written;
   reg         blend_upper;
-  reg  [319:0] cfg_blend;
+  reg  [320:0] cfg_blend;
 
   wire        ingest_ready;
   wire        motion_ready;
@@ -178,7 +178,7 @@ module mctf_sched (
       else if (row_end)
         ingest_ty <= next_row[6:0];
       ingest_fstart <= pix_fstart;
-      cfg_i <= cfg_w[319:0];
+      cfg_i <= cfg_w[320:0];
     end
   end
 
@@ -339,7 +339,7 @@ module mctf_sched (
 
   assign b_width = cfg_blend[319:313];
   assign b_height = cfg_blend[312:306];
-  assign cfg_b = {6'd0, cfg_blend};
+  assign cfg_b = {5'd0, cfg_blend};
 
   // Clock each unit while its stage has work
   // The top level adds reset to every enable.
