@@ -127,6 +127,7 @@ module mctf #(
   wire [2:0]   sent_kind;
   wire         sent_buf;
   wire         flushed;
+  wire         hist_in_valid;
   wire         w2_ready;
   wire [5:0]   w1_rows;
   wire [5:0]   w0_rows;
@@ -358,7 +359,11 @@ module mctf #(
   assign analysis_gate_en = analysis_en | gate_reset;
   assign motion_gate_en = motion_en | gate_reset;
   assign blend_gate_en = blend_en | gate_reset;
-  assign hist_gate_en = hist_en | gate_reset;
+
+  // Keep the history gate open while a link beat is offered, accepted or held
+  // The port registers load only while the gate is enabled, so a beat taken after the
+  // unit's work has ended (a flush beat whose marker came early) must still clear them.
+  assign hist_gate_en = hist_en | gate_reset | m_hist_tvalid | s_hist_tready | hist_in_valid;
 
   // Tell hist_rx which history macros other clients are waiting for
   assign hist_rx_l2_waiting = motion_l2_req | analysis_l2_req | blend_l2_req | hist_tx_l2_req;
@@ -767,6 +772,8 @@ module mctf #(
     .clr_w2         (req_w2),
     .clr_wb         (blend_start),
     .flushed        (flushed),
+    .in_valid       (hist_in_valid),
+    .active         (hist_en),
     .w2_ready       (w2_ready),
     .w1_rows        (w1_rows),
     .w0_rows        (w0_rows),

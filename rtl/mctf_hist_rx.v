@@ -18,6 +18,8 @@ module mctf_hist_rx #(
   input                 clr_w2,
   input                 clr_wb,
   output reg            flushed,
+  output reg            in_valid,
+  input                 active,
   output reg            w2_ready,
   output reg [5:0]      w1_rows,
   output reg [5:0]      w0_rows,
@@ -87,7 +89,6 @@ module mctf_hist_rx #(
   // Input beat
   reg  [251:0] in_data;
   reg  [3:0]   in_user;
-  reg          in_valid;
   wire         accept;
   wire         in_answer;
   wire         in_flush;
@@ -184,12 +185,13 @@ module mctf_hist_rx #(
   // tready takes the port reset on the free clock and loads only while the unit's gate is
   // enabled, so that it drops at the first edge that samples rst_n low even while the gate
   // is off. The other registers leave reset one edge later, so at that edge tready follows
-  // their reset values.
+  // their reset values. tready also drops once the unit has no work, and keeps the gate
+  // open while it is high, so that no beat is taken while the gate is off.
   always @(posedge port_clk) begin
     if (!port_rst_n)
       s_hist_tready <= 1'b0;
     else if (port_clk_en)
-      s_hist_tready <= !rst_n || !in_valid_next || level_next <= 6'd9;
+      s_hist_tready <= !rst_n || (active && (!in_valid_next || level_next <= 6'd9));
   end
 
   // Discard everything up to the first flush marker
