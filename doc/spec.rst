@@ -376,12 +376,16 @@ M9. The figures of the floorplan are in the flow document.
 Size
 ----
 
-The design is about 110,000 cells at SAD_ELEMS = 8. The plan's first estimate was about
-50,000 cells at SAD_ELEMS = 16, but it left out the line buffers, which hold most of the
-flip-flops (below). The corrected estimate is about 110,000 cells at SAD_ELEMS = 8, and
-the synthesized size agrees with it. SAD_ELEMS is 8, the allowed size nearest the
-estimate. The function is the same at every size, and only the horizontal search range
-changes.
+The requirement is about 50,000 cells plus the seven SRAMs. The design misses it:
+synthesis gives about 108,000 cells at SAD_ELEMS = 8 (table), 2.2 times the
+requirement, so sign-off's ``size`` check fails, and the miss stands as an open item in
+``signoff/pending``. The plan's estimate left out most of the row and line buffers that
+the filters, the expand and the refine windows hold in flip-flops. The design has about
+23,200 flip-flops, against about 11,000 in the plan (below).
+
+SAD_ELEMS is 8, the accepted value nearest the requirement. Against the planned 16 it
+saves 1 to 4% of the cells and halves the horizontal search range. The rate and the
+rest of the function are the same at every size.
 
 .. table:: Synthesized size (flow synthesis at SS, before placement)
 

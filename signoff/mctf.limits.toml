@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000          # size ratio 1.5 on this: synthesis above 150,000 cells fails
+cells = 50000           # the requirement: about 50,000 cells plus seven SRAMs
 
 [limits]
 ir_drop_pct = 3         # static drop per rail; the block is flat, so it takes the whole 3%

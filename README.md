@@ -19,13 +19,13 @@ on the north edge. Pixels enter on the west edge and leave on the east, the hist
 links are on the north edge, and clock, reset and scan are on the south. The clock nets
 are drawn in `runs/clock-nets.png`.
 
-The block is **signed off** as release 1.1, commit 3b52f3e, tagged `v1.1`
-(`runs/release-1.1.rst`). Its `make signoff` ran in a clean clone from an empty
-`build/`, rebuilt every stage in 2 h 45 min and ended `SIGNOFF PASS mctf: 29 passed`
-with all six own steps passing and `record` passing 17 of 17; `signoff run --release`
-on the same build ended `SIGNOFF PASS mctf: 29 passed` with the same figures. A second
-clean clone rebuilt every stage from its own empty `build/` and signed off with the
-same figures and a final layout that is the same DEF byte for byte.
+The block is **not signed off**. The requirement is about 50,000 cells plus seven
+SRAMs, and every build so far synthesizes about 108,000 cells, so sign-off's `size`
+check fails on each configuration. The miss stands in `signoff/pending` with its cause
+(Specification, Size), and the block is not signed off while that row stands. Release
+1.1, commit 3b52f3e, tagged `v1.1` (`runs/release-1.1.rst`), is the last release. Its
+`make signoff` ran in a clean clone from an empty `build/` and ended `SIGNOFF PASS
+mctf: 29 passed` against the limits of that time, which allowed 100,000 planned cells.
 
 Release 1.2 adds chroma bypass (register 0x02 bit 2) as a metal-only change of the
 release 1.1 database, made with its spare cells and judged by its own sign-off
@@ -64,7 +64,7 @@ and for the chroma bypass change those of the integration build of commit 671415
 | bench against the model | every run passes | 8 of 8 runs | 8 of 8 runs; the coarse-search bound of 504 cycles holds (`make bench-selftest` fails a slowed copy) | 11 of 11 runs (the eight of 1.1 and `chroma_switch`, `chroma_ignored`, `chroma_reset`); the three new runs pass on the ECO netlist, and the switch and reset runs fail on the 1.1 RTL and netlist | sign-off `bench` |
 | coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches, of the patched RTL | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110, both proved equivalent by `make formal` (`runs/mutants-survivors.rst`) | 29 of 30 and 19 of 20; survivors 18 and 110 | 29 of 30 and 19 of 20 on the patched RTL; survivors 18 and 110 | sign-off `mutants` |
-| cells | about 110,000 at SAD_ELEMS = 8 | 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | 108,448 mapped cells; 113,431 placed, 1,524 of them spare cells | 108,490 mapped cells and 23,199 flip-flops from the patched RTL; 113,431 placed, 17 spare cells used, 0 cells added, removed, moved or resized | sign-off `size` |
+| cells | about 50,000 plus seven SRAMs | **missed**: 108,448 mapped cells, 23,195 flip-flops; 100,721 without buffers and ties | **missed**: 108,448 mapped cells; 113,431 placed, 1,524 of them spare cells | **missed**: 108,490 mapped cells and 23,199 flip-flops from the patched RTL; 113,431 placed, 17 spare cells used, 0 cells added, removed, moved or resized | sign-off `size` |
 | outline | near 2:1, die 46,200 to 47,300 um2 | die 302.454 x 153.900 um (46,548 um2), the LEF's `SIZE`; core 298.134 x 149.580 um | the same die and core, and every pin at its rectangle in the pin map; LEF `SIZE`, pins and obstructions equal to 1.0.1's | the 1.1 die, core, pins and power layers (`frozen`); LEF `SIZE`, pins and obstructions equal to 1.1's | sign-off `goals`, `views/mctf.lef` |
 | utilization | 54% at floorplan | 54.0% at floorplan, 56.8% routed | 54.0% at floorplan (54.4% with the spares), 56.7% routed | 56.7% routed | `make measure` |
 | setup, every mode and corner | met | +16.7 ps (SS, `func`), TT +157.3 ps, FF +217.3 ps | +21.6 ps (SS, `func`), TT +157.8 ps, FF +214.7 ps; `shift` at SS +7,150 ps, from `scan_en` | +21.6 ps (SS, `func`), TT +159.0 ps, FF +214.9 ps | sign-off `slack` |
