@@ -67,6 +67,9 @@ Checks
 * Every tile's coarse search ends within its bound (below).
 * The ``workload`` run prints ``FIGURE out_px_per_kcycle`` and fails below 400. The
   ``idle`` run prints the window of its idle power.
+* Every run prints ``FIGURE s_hist_wait_max``, the longest run of edges at which an
+  answer beat is offered with ``s_hist_tready`` low. Edges with ``rst_n`` low and the
+  discard up to the flush marker are not counted.
 * A run fails when no output beat comes for 20,000 cycles while one is expected, or
   when it runs past its cycle limit.
 
@@ -178,4 +181,6 @@ Run the bench as sign-off does with
 ``signoff run signoff/mctf.toml --only design,bench --out build/signoff-bench``.
 ``make rate`` (``scripts/rate_check.sh``) runs ``workload`` at S = 8, 16 and 24, each
 with vectors written for its size, and fails when a run fails or its rate is below
-400. ``make bench-selftest`` takes about 20 seconds.
+400. It prints the rate and ``s_hist_wait_max`` of each size. With ``RATE_RUNS=all``
+it also runs every other run of ``design.json`` at each size and prints its
+``s_hist_wait_max``. ``make bench-selftest`` takes about 20 seconds.

@@ -2,6 +2,7 @@ name,figure,value
 mctf,bench_idle_end_ns,50498
 mctf,bench_idle_start_ns,32718
 mctf,bench_out_px_per_kcycle,489
+mctf,bench_s_hist_wait_max,13
 mctf,cell_area_um2,17552.7
 mctf,core_area_um2,44594.9
 mctf,die_area_um2,46547.7

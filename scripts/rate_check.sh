@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 RATE_DIR=${RATE_DIR:-build/rate}
 LIMIT=400
+# Runs that also give the longest hold of an answer beat, "all" for every run of design.json
+RATE_RUNS=${RATE_RUNS:-}
 sizes=("$@")
 if [ ${#sizes[@]} -eq 0 ]; then
     sizes=(8 16 24)
@@ -19,6 +21,10 @@ done
 # Collect the design and bench sources
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') || exit 1
+mapfile -t run_args < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1
+if [ "$RATE_RUNS" = all ]; then
+    RATE_RUNS=$(printf '%s\n' "${run_args[@]}" | sed -n 's/^+test=\([a-z_]*\).*/\1/p' | grep -vx workload | tr '\n' ' ')
+fi
 
 failed=0
 fail() {
@@ -33,7 +39,7 @@ for size in "${sizes[@]}"; do
     echo "rate: SAD_ELEMS $size in $dir"
 
     # Write the workload vectors at this size
-    if ! python3 model/gen_cases.py --sad-elems "$size" --out "$dir/cases" workload > "$dir/gen_cases.log" 2>&1; then
+    if ! python3 model/gen_cases.py --sad-elems "$size" --out "$dir/cases" workload $RATE_RUNS > "$dir/gen_cases.log" 2>&1; then
         fail "$size" "" "vector generation, see $dir/gen_cases.log"
         continue
     fi
@@ -79,6 +85,31 @@ for size in "${sizes[@]}"; do
         continue
     fi
     echo "rate S=$size out_px_per_kcycle=$figure"
+    wait_figure=$(sed -n 's/^FIGURE s_hist_wait_max \([0-9]*\)$/\1/p' "$dir/workload.log" | tail -1)
+    if [ -z "$wait_figure" ]; then
+        fail "$size" "$figure" "no s_hist_wait_max figure, see $dir/workload.log"
+        continue
+    fi
+    echo "rate S=$size workload s_hist_wait_max=$wait_figure"
+
+    # Run the other runs with their own settings for the answer hold
+    for run in $RATE_RUNS; do
+        args=$(printf '%s\n' "${run_args[@]}" | grep -E "^\+test=$run( |\$)" | head -1)
+        if [ -z "$args" ]; then
+            fail "$size" "$figure" "no run $run in design.json"
+            continue
+        fi
+        echo "rate: S=$size running $args"
+        (cd "$dir" && timeout 900 obj/bench +verilator+seed+1 $args > "$run.log" 2>&1)
+        status=$?
+        wait_figure=$(sed -n 's/^FIGURE s_hist_wait_max \([0-9]*\)$/\1/p' "$dir/$run.log" | tail -1)
+        if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$dir/$run.log" || [ -z "$wait_figure" ]; then
+            grep -m 3 -E "FAIL|Error" "$dir/$run.log"
+            fail "$size" "$figure" "$run run (exit $status), see $dir/$run.log"
+            continue
+        fi
+        echo "rate S=$size $run s_hist_wait_max=$wait_figure"
+    done
 done
 
 if [ $failed -ne 0 ]; then

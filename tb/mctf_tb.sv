@@ -33,6 +33,7 @@ module mctf_tb;
   localparam logic [3:0] OP_END = 4'hF;
 
   // History beat kinds
+  localparam logic [3:0] USER_ANSWER = 4'h1;
   localparam logic [3:0] USER_REQUEST = 4'h1;
   localparam logic [3:0] USER_WRITE_BACK = 4'h2;
   localparam logic [3:0] USER_FLUSH = 4'hF;
@@ -260,6 +261,11 @@ module mctf_tb;
   int           searches;
   int           search_longest;
   int           search_shortest;
+
+  // Answer beats held by s_hist_tready
+  int           answer_wait;
+  int           answer_wait_longest;
+  longint       answer_wait_longest_end;
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s (cycle %0d)", message, cycle);
@@ -555,6 +561,9 @@ module mctf_tb;
     searches = 0;
     search_longest = 0;
     search_shortest = 0;
+    answer_wait = 0;
+    answer_wait_longest = 0;
+    answer_wait_longest_end = 0;
     pix_random = 32'h0;
     hist_random = 32'h0;
   end
@@ -759,6 +768,20 @@ module mctf_tb;
       end
     end
     hist_held = m_hist_tvalid && !m_hist_tready;
+  endtask
+
+  // Time the longest hold of an answer beat, counting neither the reset nor the
+  // discard up to the flush marker
+  task automatic watch_answer_wait();
+    if (rst_n && marker_seen && s_hist_tvalid && !s_hist_tready && s_hist_tuser == USER_ANSWER) begin
+      answer_wait = answer_wait + 1;
+      if (answer_wait > answer_wait_longest) begin
+        answer_wait_longest = answer_wait;
+        answer_wait_longest_end = cycle;
+      end
+    end else begin
+      answer_wait = 0;
+    end
   endtask
 
   // Move each comparison to the next segment
@@ -1027,6 +1050,9 @@ module mctf_tb;
     $display("bench: %0d coarse searches timed, %0d to %0d cycles", searches, search_shortest, search_longest);
     if (searches < out_tiles)
       fail($sformatf("%0d coarse searches timed for %0d tiles out", searches, out_tiles));
+    $display("bench: longest hold of an answer beat %0d cycles, to cycle %0d", answer_wait_longest,
+             answer_wait_longest_end);
+    $display("FIGURE s_hist_wait_max %0d", answer_wait_longest);
     if (throughput_enabled) begin
       longint pixels;
       longint span;
@@ -1079,6 +1105,7 @@ module mctf_tb;
         markers = markers + 1;
       end
       watch_search(pix_taken);
+      watch_answer_wait();
     end
 
     if (!rst_n)
