@@ -99,8 +99,9 @@ between tiles. It must not depend on ``s_pix_tready`` staying high: the block ho
 input for most of each tile interval at full load. After a block reset the block drops
 pixel beats until the next frame start, so the upstream can simply go on.
 
-Frames must be at least 8 x 2 tiles. Below that, the first tile of a frame can request
-history from tiles of the previous frame that are still in the pipeline.
+Frames must be at least 8 x 2 tiles, and a frame start must not cut a frame short.
+Otherwise the first tile of a frame can request history from tiles of the previous
+frame that are still in the pipeline.
 
 Downstream (pixel output)
 -------------------------
@@ -119,7 +120,7 @@ The DMA must:
   reads frame ``1 - p``, and a write-back tagged ``p`` writes frame ``p``;
 * make every write-back visible to the requests that it accepts later;
 * answer requests in order, starting each answer within 128 cycles of accepting the
-  request (the rate figure assumes 128);
+  request (the rate figure assumes 128, as below);
 * replicate frame-edge samples for coordinates outside the frame, for chroma per
   component, so that a Cb sample is never replicated into a Cr position;
 * take write-back beats whatever the state of its answers, because the block only
@@ -131,6 +132,14 @@ The DMA must:
 
 Before a new frame sequence the DMA's frames hold whatever was there. Set history
 valid only from the second frame after a reset or a scene change.
+
+The rate figure (Specification, Tile pipeline) comes from the bench's ``workload`` run:
+three frames of 8 x 2 tiles, with the pixel source offering a beat in every cycle and
+the output always ready. Its DMA model drives the first beat of an answer so that it
+can be taken at the 128th rising edge after the edge that takes the request, or at the
+edge after the one that takes the previous answer's last beat if that is later, and
+sends the other beats back to back. The figure counts the output pixels from the first
+beat of the second tile to the last beat of the last tile, so every tile but the first.
 
 Power
 -----

@@ -50,9 +50,12 @@ A tile is 1,024 beats in raster order, one luma and one chroma sample a beat, wi
 a frame, and ``tuser[0]`` is 0 on pixel beats. The tile's position comes from the frame
 start: a tile with ``tuser[1]`` set is tile (0, 0), and each later tile is the next in
 raster order over the frame width and height in tiles of that tile's own
-configuration. After the last tile of a frame, a tile without ``tuser[1]`` starts a new
-frame all the same: it is tile (0, 0) and toggles the frame parity, but its output
-carries ``tuser[1]`` only as its input did.
+configuration. The column steps by one and wraps to 0 when it reaches the width or
+passes it, and the row steps at that wrap. A wrap that takes the row to the height or
+past it starts a new frame even without ``tuser[1]``: the tile is (0, 0) and toggles
+the frame parity, but its output carries ``tuser[1]`` only as its input did. A height
+change that leaves the row at or past the new height without a wrap is outside the
+specification.
 
 The block counts beats, so it does not read ``s_pix_tlast`` or ``s_hist_tlast``, nor
 the bits of ``s_pix_tdata`` and ``s_hist_tdata`` that this section and History links
@@ -60,7 +63,9 @@ give as zero. Senders must still drive them as stated.
 
 A configuration packet is a run of beats with ``tuser[0]`` set, sent between tiles,
 with ``tlast`` on its last beat. Each beat writes one register: ``tdata[31:24]`` is the
-address and ``tdata[15:0]`` the data. A write to an address not listed is ignored.
+address and ``tdata[15:0]`` the data. A register takes as many low bits of the data as
+its width in the table and ignores the rest. A write to an address not listed is
+ignored.
 
 .. table:: Configuration registers
 
@@ -88,9 +93,10 @@ output chroma equals the input chroma and the chroma history written back is the
 current chroma. Luma is filtered as before. With bypass set or history not valid the
 bit has no effect. It changes no request, write-back packet, order or rate. Release
 1.1 ignores the bit.
-A frame smaller than 8 x 2 tiles is outside the specification: the history request of
-a new frame's first tile can then reach tiles of the previous frame that are still in
-the pipeline, and the result depends on timing. The block does not hang in that case.
+A frame smaller than 8 x 2 tiles, or cut short by an early frame start, is outside the
+specification: the history request of a new frame's first tile can then reach tiles of
+the previous frame that are still in the pipeline, and the result depends on timing.
+The block does not hang in that case.
 
 Pixel output
 ------------
@@ -177,9 +183,14 @@ chroma, L0 luma, L0 chroma, each the tile's whole band at its own position: luma
 Flow control and arbitration
 ----------------------------
 
-The block sends a request only when the memory that its answer fills is free, so
-``s_hist_tready`` drops only while the block packs a beat into its memories (a beat is
-2.1 writes into a 128-bit macro and 4.2 into a 64-bit one). Requests and write-back
+The block sends a request only when the memory that its answer fills is free, so an
+answer never waits for space. During traffic ``s_hist_tready`` drops while the block
+packs an answer beat into its memories (a beat is 2.1 writes into a 128-bit macro and
+4.2 into a 64-bit one), and a beat for ``u_lvl2`` also waits while the coarse search
+and the analysis, which come first on that macro, use it. How long a beat is held is
+free. The longest hold in the bench's runs is 23 cycles at SAD_ELEMS = 8 and 97 at
+SAD_ELEMS = 24 (figure ``s_hist_wait_max`` of
+``RATE_RUNS=all scripts/rate_check.sh 8 24`` at commit 6382ea6). Requests and write-back
 packets share ``m_hist``: a packet is never split, and when a request and a write-back
 packet are both ready the request goes first. Requests go in the order of their
 triggers, and W1 goes before W2 when both are triggered in one cycle. Within one
@@ -218,4 +229,6 @@ Idle
 With no input, the tiles in flight finish, and then every unit and memory clock gate is
 off. Only the input port's packet decode stays clocked, with the few control registers
 that run on the free clock (the tile scheduler, the memory arbiters and the handshake
-registers of the ports).
+registers of the ports). Once the tiles in flight have finished, ``s_pix_tready`` is
+high, so a configuration beat or the first beat of a tile is taken at the first edge
+at which it is offered.

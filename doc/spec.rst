@@ -176,10 +176,10 @@ moves on together. The interval between moves sets the rate.
                     the tile out, and the new bands go back to the DMA  included
    =======  ======  ==================================================  ==================
 
-BLEND sets the interval, about 2,180 cycles, 50 more than MOTION. At S = 16 the bench's
-workload run measured 475 output pixels per 1,000 cycles (commit 2941049), and at
-S = 8, the size that is built, 489 in the sign-off of the clean build of de214b9,
-against the required 400. The stage starts with W2 already fetched; W1 is requested
+BLEND sets the interval, about 2,180 cycles, 50 more than MOTION. The bench's workload
+run (Integration notes, Frame DMA) gives 489 output pixels per 1,000 cycles at S = 8,
+the size that is built, 475 at S = 16 and 459 at S = 24, against the required 400
+(``make rate`` at commit 6382ea6). The stage starts with W2 already fetched; W1 is requested
 when the coarse search ends, and W0 when the level-1 refine ends. Each refine starts
 once three rows of its window are stored. A tile whose beats have only partly arrived
 holds INGEST, and so the pipeline, until its last beat; an INGEST stage that has seen
@@ -258,8 +258,9 @@ once, in order, before it writes the words that cover it.
    ==========  ===========================================================
 
 The coarse search comes first on ``u_lvl2`` because the reference chain must be
-refilled every eight cycles. ``hist_rx`` comes first on the history macros so that
-``s_hist_tready`` waits only for packing. After each of its writes it leaves the macro
+refilled every eight cycles, so an answer beat for ``u_lvl2`` can wait for it and for
+the analysis. ``hist_rx`` comes first on the history macros so that an answer beat for
+them waits only for packing. After each of its writes it leaves the macro
 free for one cycle if another client is waiting, so that a long answer does not hold up
 the refine or the blend.
 

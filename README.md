@@ -60,7 +60,7 @@ and for the chroma bypass change those of the integration build of commit 671415
 
 | target | required | measured (release 1.0.1, commit 96e4b80) | release 1.1 (commit 3b52f3e) | chroma bypass change (build of commit 6714153, not released) | run |
 |---|---|---|---|---|---|
-| rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (commit 2941049) | 489 at SAD_ELEMS = 8 | 489 at SAD_ELEMS = 8 | sign-off `goals`; `scripts/rate_check.sh` |
+| rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (commit 2941049) | 489 at SAD_ELEMS = 8 | 489 at SAD_ELEMS = 8; `make rate` at commit 6382ea6: 489 at 8, 475 at 16 and 459 at 24 | sign-off `goals`; `scripts/rate_check.sh` |
 | bench against the model | every run passes | 8 of 8 runs | 8 of 8 runs; the coarse-search bound of 504 cycles holds (`make bench-selftest` fails a slowed copy) | 11 of 11 runs (the eight of 1.1 and `chroma_switch`, `chroma_ignored`, `chroma_reset`); the three new runs pass on the ECO netlist, and the switch and reset runs fail on the 1.1 RTL and netlist | sign-off `bench` |
 | coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches, of the patched RTL | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110, both proved equivalent by `make formal` (`runs/mutants-survivors.rst`) | 29 of 30 and 19 of 20; survivors 18 and 110 | 29 of 30 and 19 of 20 on the patched RTL; survivors 18 and 110 | sign-off `mutants` |
