@@ -217,11 +217,12 @@ until a beat with ``tuser[1]`` set, which starts the first tile. Configuration p
 that arrive meanwhile are written. The first tile out therefore starts a frame and
 carries ``tuser[1]``.
 
-The block first sends a flush beat on ``m_hist`` (``tuser`` 0xF, kind 7 in the header,
-every other bit zero), and discards every ``s_hist`` beat up
-to and including the DMA's flush marker. No request goes out until that marker has
-arrived, so a second reset before the marker cannot pair an old answer with a new
-request. A flush marker that arrives at any other time is dropped.
+The block first sends one flush beat on ``m_hist`` (``tuser`` 0xF, kind 7 in the
+header, every other bit zero), and discards every ``s_hist`` beat up to and including
+the first flush marker after reset. That marker may answer the flush of an earlier
+reset, and it may arrive before the DMA has taken the new flush beat. No request goes
+out until a marker has arrived, so a second reset before the marker cannot pair an old
+answer with a new request. A flush marker that arrives at any other time is dropped.
 
 Idle
 ----
@@ -231,4 +232,6 @@ off. Only the input port's packet decode stays clocked, with the few control reg
 that run on the free clock (the tile scheduler, the memory arbiters and the handshake
 registers of the ports). Once the tiles in flight have finished, ``s_pix_tready`` is
 high, so a configuration beat or the first beat of a tile is taken at the first edge
-at which it is offered.
+at which it is offered. ``s_hist_tready`` is low while the block is idle, so a beat that
+the DMA offers then (a late flush marker) waits until the next tile starts or the
+next reset. ``m_hist`` carries nothing while the block is idle.
