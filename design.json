@@ -70,7 +70,8 @@
       "+test=bypass +seed=4",
       "+test=chroma_switch +cases=tests/cases/chroma_bypass",
       "+test=chroma_ignored +cases=tests/cases/chroma_bypass +seed=5",
-      "+test=chroma_reset +cases=tests/cases/chroma_bypass"
+      "+test=chroma_reset +cases=tests/cases/chroma_bypass",
+      "+test=flush_twice"
     ]
   },
   "spec": "doc/spec.rst",

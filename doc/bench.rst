@@ -7,7 +7,8 @@ four files for each run into ``tests/cases/RUN/`` (``model/gen_cases.py``): the 
 stream with its holds and resets (``in.hex``), the output pixel beats (``out.hex``),
 the history requests (``req.hex``) and the write-back beats (``wb.hex``). A frame DMA
 model (``tb/mctf_tb_dma.sv``) keeps two history frames, answers requests in order
-after a set latency and takes write-back into the frame that its header names.
+after a set latency and takes write-back into the frame that its header names. It
+answers each flush beat with a flush marker 50 cycles later.
 ``tb/mctf_tb_stream_check.sv`` holds both output streams to the AXI4-Stream rule that
 a beat offered stays unchanged until it is taken.
 
@@ -19,8 +20,8 @@ Runs
 ----
 
 Every run uses frames of 8 x 2 tiles and the macro models of ``tb/models/``. The
-sign-off ``bench`` check runs all eight on the RTL, and ``gatesim`` runs them on the
-synthesized and final netlists.
+sign-off ``bench`` check runs every run of ``design.json`` on the RTL, and ``gatesim``
+runs them on the synthesized and final netlists.
 
 .. table:: Bench runs (``design.json``)
 
@@ -46,6 +47,9 @@ synthesized and final netlists.
                        leaving the frame
    ``bypass``          a frame at the reset configuration, then one      ``m_pix`` ready 80%, latency 0 to 128, gaps after
                        with bypass set and history valid                 10% of answer beats
+   ``flush_twice``     three reset pairs (below), each after two tiles   as ``workload``, with markers 60 cycles after
+                       that have left the block, then a frame and eight  their flush and ``m_hist_tready`` low after the
+                       tiles of the next with history valid              second reset of each pair until its release
    ==================  ================================================  ==================================================
 
 A run prints its progress (tiles out, resets, the end of the input) and ends with
@@ -117,6 +121,46 @@ With ``+fail_limit=1000`` the copy fails the bound on all 48 tiles, each search 
 865 cycles, and every output, request and write-back beat still matches the model.
 Its rate is 414 output pixels per 1,000 cycles, above the 400 that the rate figure
 requires, so at S = 8 only the bound catches the slower chain.
+
+Reset pairs
+-----------
+
+A reset pair is two resets, each with ``rst_n`` low at one edge, and no input from
+the first (reset A) until 2,000 cycles after the second (reset B). Flush beat A is
+taken at once, and reset B comes 10 cycles later. Marker A comes 60 cycles after flush
+beat A, so it arrives about 50 cycles after reset B, and the block must discard it as
+the marker of reset B. From reset B, ``m_hist_tready`` is low, so flush beat B waits.
+Each pair of ``flush_twice`` releases ``m_hist_tready`` at a different time, which
+puts the taking of marker A before, at or after the edge that takes flush beat B:
+
+.. table:: Reset pairs of ``flush_twice``
+
+   ====  ===============================================  ============================
+   pair  ``m_hist_tready`` high from                      marker A taken
+   ====  ===============================================  ============================
+   1     100 cycles after reset B, once marker A is in    before flush beat B
+   2     the edge at which the block takes marker A       at the edge of flush beat B
+   3     20 cycles after reset B                          after flush beat B
+   ====  ===============================================  ============================
+
+After each pair the run requires:
+
+* exactly one flush beat after each reset, and ``m_hist_tvalid`` low in every cycle
+  from the edge after flush beat B for 2,000 cycles;
+* marker A taken within those cycles, and taken before, at or after flush beat B as
+  the pair intends.
+
+At the end of the run, every flush beat must have been answered by one marker that the
+block took, and the DMA model must hold no beat. While the block is idle after its
+marker, ``s_hist_tready`` may be low, so a later marker can wait in the DMA model until
+the next tile starts. No request may go out before a marker has been taken after the
+latest reset. The tiles between the pairs and after the last pair are compared with
+the model like every other run.
+
+On the RTL of commit bd72586 the run stops at pair 1, where the flush beat stays
+offered after the DMA took it::
+
+   BENCH FAIL reset pair 1 (old marker before flush beat B): flush beat B was taken at cycle 7393, and m_hist still offers a beat (tuser f) with no input since reset A (cycle 7394)
 
 Chroma bypass runs (release 1.2)
 --------------------------------

@@ -315,6 +315,31 @@ def bypass_run():
     return items
 
 
+def flush_twice_run():
+    scene = Scene(12)
+    scene.add_object(120, 24, 56, 32, lambda frame: (-12 * frame, 4 * frame))
+    motion = pan(-14, 6)
+    frames = [scene.frame(frame, motion, 5, 1200 + frame) for frame in range(5)]
+    items = []
+    pairs = (model.RESET_PAIR_MARKER_BEFORE, model.RESET_PAIR_MARKER_SAME, model.RESET_PAIR_MARKER_AFTER)
+
+    # Send two tiles and let them leave before each reset pair
+    for number, condition in enumerate(pairs):
+        items += model.configuration_beats(settings(0, 0, REALISTIC_LEVELS, REALISTIC_GATE))
+        for tile in range(2):
+            items += tile_items(tile_data(frames[number], tile, 0), tile == 0)
+        items.append(("drain", 100))
+        items.append(("reset", 1, condition))
+
+    # Resume with beats that precede a frame start, then filter the second frame
+    items += tile_items(tile_data(frames[3], 5, 1), False, 64, 0)
+    items += frame_items(frames[3], {0: settings(0, 0, REALISTIC_LEVELS, REALISTIC_GATE)})
+    items += model.configuration_beats(control(0, 1))
+    for number in range(8):
+        items += tile_items(tile_data(frames[4], number, 0), number == 0)
+    return items
+
+
 # Chroma bypass runs, in tests/cases/chroma_bypass
 
 def chroma_switch_run():
@@ -423,6 +448,7 @@ def runs(sad_elems):
         ("chroma_switch", chroma_switch_run),
         ("chroma_ignored", chroma_ignored_run),
         ("chroma_reset", chroma_reset_run),
+        ("flush_twice", flush_twice_run),
     ]
 
 

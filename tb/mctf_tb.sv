@@ -44,6 +44,17 @@ module mctf_tb;
   localparam int WHEN_TILE_OUT = 3;
   localparam int WHEN_REQUEST_HELD = 4;
   localparam int WHEN_TWICE = 5;
+  localparam int WHEN_PAIR_BEFORE = 6;
+  localparam int WHEN_PAIR_SAME = 7;
+  localparam int WHEN_PAIR_AFTER = 8;
+
+  // Reset pairs
+  // Reset B comes PAIR_GAP_CYCLES after flush beat A is taken. m_hist_tready then stays low
+  // until a release after, at or before the edge that takes flush A's marker.
+  localparam int PAIR_GAP_CYCLES = 10;
+  localparam int PAIR_LATE_RELEASE_CYCLES = 100;
+  localparam int PAIR_EARLY_RELEASE_CYCLES = 20;
+  localparam int PAIR_QUIET_CYCLES = 2000;
 
   // A frame-start beat that must never reach the output
   localparam logic [31:0] JUNK_DATA = 32'h02AA_0155;
@@ -57,8 +68,16 @@ module mctf_tb;
     DRIVE_CONDITION,
     DRIVE_RESET,
     DRIVE_AWAIT_FLUSH,
+    DRIVE_PAIR,
     DRIVE_END
   } drive_state_t;
+
+  typedef enum int {
+    PAIR_FLUSH_A,
+    PAIR_GAP,
+    PAIR_HOLD,
+    PAIR_QUIET
+  } pair_step_t;
 
   // Ports of the block
   logic         clk;
@@ -124,6 +143,7 @@ module mctf_tb;
   int    latency_min;
   int    latency_max;
   int    gap_percent;
+  int    marker_latency;
   logic  long_stall_enabled;
   logic  idle_window_enabled;
   logic  throughput_enabled;
@@ -133,6 +153,7 @@ module mctf_tb;
   logic  dma_answer_open;
   logic  dma_request_waiting;
   logic  dma_busy;
+  logic  dma_marker_offered;
 
   mctf_tb_dma dma (
     .clk            (clk),
@@ -140,6 +161,7 @@ module mctf_tb;
     .latency_min    (latency_min),
     .latency_max    (latency_max),
     .gap_percent    (gap_percent),
+    .marker_latency (marker_latency),
     .seed           (seed),
     .m_hist_tdata   (m_hist_tdata),
     .m_hist_tuser   (m_hist_tuser),
@@ -153,7 +175,8 @@ module mctf_tb;
     .s_hist_tready  (s_hist_tready),
     .answer_open    (dma_answer_open),
     .request_waiting(dma_request_waiting),
-    .busy           (dma_busy)
+    .busy           (dma_busy),
+    .marker_offered (dma_marker_offered)
   );
 
   // Stream rules on the outputs
@@ -210,6 +233,17 @@ module mctf_tb;
   logic         rst_next;
   int           flushes_at_reset;
 
+  // Reset pairs
+  pair_step_t   pair_step;
+  logic         pair_hold;
+  int           pair_resets;
+  int           pairs_done;
+  longint       pair_reset_a_cycle;
+  longint       pair_flush_a_cycle;
+  longint       pair_reset_b_cycle;
+  longint       pair_flush_b_cycle;
+  longint       pair_marker_cycle;
+
   // Sinks
   logic         pix_ready_next;
   logic         hist_ready_next;
@@ -238,6 +272,7 @@ module mctf_tb;
   int           write_back_beats;
   int           write_back_packets;
   int           flushes;
+  longint       flush_cycle;
   int           markers;
   int           junk_taken;
   longint       second_tile_cycle;
@@ -321,6 +356,11 @@ module mctf_tb;
     long_stall_enabled = 1'b0;
     idle_window_enabled = 1'b0;
     throughput_enabled = 1'b0;
+
+    // Answer a flush 50 cycles late, so that a second reset can arrive before the
+    // first marker does
+    marker_latency = 50;
+
     case (name)
       "workload": throughput_enabled = 1'b1;
       "half": ;
@@ -353,9 +393,24 @@ module mctf_tb;
         gap_percent = 10;
       end
       "chroma_reset": ;
+      "flush_twice": marker_latency = 60;
       default: return 1'b0;
     endcase
     return 1'b1;
+  endfunction
+
+  // Reset conditions of the reset pairs
+  function automatic logic is_pair(input int condition);
+    return condition == WHEN_PAIR_BEFORE || condition == WHEN_PAIR_SAME || condition == WHEN_PAIR_AFTER;
+  endfunction
+
+  // Name where a pair puts the old marker
+  function automatic string placement_name(input int condition);
+    case (condition)
+      WHEN_PAIR_BEFORE: return "old marker before flush beat B";
+      WHEN_PAIR_SAME: return "old marker at the edge of flush beat B";
+      default: return "old marker after flush beat B";
+    endcase
   endfunction
 
   // Index of a file's end entry, or why there is none
@@ -385,6 +440,7 @@ module mctf_tb;
     int    beats;
     int    waits;
     int    resets;
+    int    pairs;
 
     // Mark every entry unread, so that a short or missing file is caught
     for (int i = 0; i < IN_DEPTH; i++)
@@ -407,6 +463,7 @@ module mctf_tb;
     beats = 0;
     waits = 0;
     resets = 0;
+    pairs = 0;
     for (int i = 0; i < IN_DEPTH; i++) begin
       logic [3:0] op;
       op = in_vec[i][39:36];
@@ -418,9 +475,11 @@ module mctf_tb;
         beats = beats + 1;
       else if (op == OP_HOLD || op == OP_DRAIN)
         waits = waits + int'(in_vec[i][31:0]);
-      else if (op == OP_RESET)
+      else if (op == OP_RESET) begin
         resets = resets + 1;
-      else begin
+        if (is_pair(int'(in_vec[i][11:8])))
+          pairs = pairs + 1;
+      end else begin
         problem = $sformatf("%s/in.hex entry %0d has no operation %h (file missing or cut short?)", case_dir, i, op);
         break;
       end
@@ -436,10 +495,13 @@ module mctf_tb;
       return;
     end
 
+    pair_resets = pairs;
     cycle_limit = 100000 + 8 * longint'(beats) + longint'(waits) + longint'(resets) * CONDITION_CYCLES;
     if (idle_window_enabled)
       cycle_limit = cycle_limit + longint'(IDLE_CYCLES);
     $display("bench: %0d input beats, %0d resets, cycle limit %0d", beats, resets, cycle_limit);
+    if (pairs > 0)
+      $display("bench: %0d of the resets are reset pairs", pairs);
   endtask
 
   // Read the run settings and the vectors
@@ -514,6 +576,14 @@ module mctf_tb;
     pix_next_user = 2'b00;
     pix_next_last = 1'b0;
     flushes_at_reset = 0;
+    pair_step = PAIR_FLUSH_A;
+    pair_hold = 1'b0;
+    pairs_done = 0;
+    pair_reset_a_cycle = 0;
+    pair_flush_a_cycle = 0;
+    pair_reset_b_cycle = 0;
+    pair_flush_b_cycle = 0;
+    pair_marker_cycle = -1;
     pix_ready_next = 1'b0;
     hist_ready_next = 1'b0;
     long_stall_count = 0;
@@ -536,6 +606,7 @@ module mctf_tb;
     write_back_beats = 0;
     write_back_packets = 0;
     flushes = 0;
+    flush_cycle = 0;
     markers = 0;
     junk_taken = 0;
     second_tile_cycle = -1;
@@ -700,6 +771,7 @@ module mctf_tb;
         fail($sformatf("first m_hist beat after reset is not a flush: tuser %h tlast %b", m_hist_tuser, m_hist_tlast));
       expect_flush = 1'b0;
       flushes = flushes + 1;
+      flush_cycle = cycle;
       return;
     end
     case (m_hist_tuser)
@@ -713,7 +785,7 @@ module mctf_tb;
           write_back_open = 1'b0;
         end
       end
-      USER_FLUSH: fail("flush beat on m_hist other than first after a reset");
+      USER_FLUSH: fail($sformatf("flush beat on m_hist other than first after a reset; the first was taken at cycle %0d", flush_cycle));
       default: fail($sformatf("m_hist beat with tuser %h", m_hist_tuser));
     endcase
   endtask
@@ -844,6 +916,14 @@ module mctf_tb;
       segment_skip_pending = 1'b1;
       reset_junk_wanted = 1'b1;
     end
+    if (is_pair(reset_condition)) begin
+      if (first) begin
+        pair_reset_a_cycle = cycle + 1;
+      end else begin
+        pair_reset_b_cycle = cycle + 1;
+        pair_hold = 1'b1;
+      end
+    end
     $display("bench: reset for %0d cycles at cycle %0d (condition %0d%s)", reset_length, cycle + 1,
              reset_condition, note);
   endtask
@@ -879,7 +959,7 @@ module mctf_tb;
           reset_length = line[7:0] == 8'd0 ? 1 : int'(line[7:0]);
           condition_wait = 0;
           drive_state = DRIVE_CONDITION;
-          if (reset_condition > WHEN_TWICE) begin
+          if (reset_condition > WHEN_PAIR_AFTER) begin
             fail($sformatf("in.hex entry %0d: no reset condition %0d", in_ptr - 1, reset_condition));
             reset_condition = WHEN_NOW;
           end
@@ -890,6 +970,91 @@ module mctf_tb;
         end
       endcase
     end
+  endtask
+
+  // Stop a reset pair that does not move on
+  task automatic abandon_pair(input string message);
+    fail($sformatf("reset pair %0d (%s): %s", pairs_done + 1, placement_name(reset_condition), message));
+    pair_hold = 1'b0;
+    drive_state = DRIVE_LINE;
+  endtask
+
+  // Advance a reset pair by one edge
+  task automatic step_pair();
+    case (pair_step)
+      PAIR_FLUSH_A: begin
+        if (flushes > flushes_at_reset) begin
+          pair_flush_a_cycle = flush_cycle;
+          pair_step = PAIR_GAP;
+        end else if (cycle >= pair_reset_a_cycle + longint'(PAIR_QUIET_CYCLES)) begin
+          abandon_pair($sformatf("no flush beat within %0d cycles of reset A", PAIR_QUIET_CYCLES));
+        end
+      end
+      PAIR_GAP: begin
+        if (cycle + 1 == pair_flush_a_cycle + longint'(PAIR_GAP_CYCLES))
+          start_reset(1'b0);
+      end
+      PAIR_HOLD: begin
+        if (flushes > flushes_at_reset) begin
+          pair_flush_b_cycle = flush_cycle;
+          pair_step = PAIR_QUIET;
+        end else if (cycle >= pair_reset_b_cycle + longint'(PAIR_QUIET_CYCLES)) begin
+          if (pair_marker_cycle < 0)
+            abandon_pair($sformatf("the old flush marker was not taken within %0d cycles of reset B", PAIR_QUIET_CYCLES));
+          else
+            abandon_pair($sformatf("flush beat B was not taken within %0d cycles of reset B", PAIR_QUIET_CYCLES));
+        end
+
+        // Release m_hist_tready early, or late once the old marker is in. The release at
+        // the marker's own edge is made at the negative edge.
+        if (pair_hold && reset_condition == WHEN_PAIR_AFTER
+            && cycle + 1 >= pair_reset_b_cycle + longint'(PAIR_EARLY_RELEASE_CYCLES))
+          pair_hold = 1'b0;
+        if (pair_hold && reset_condition == WHEN_PAIR_BEFORE && pair_marker_cycle >= 0
+            && cycle + 1 >= pair_reset_b_cycle + longint'(PAIR_LATE_RELEASE_CYCLES))
+          pair_hold = 1'b0;
+      end
+      PAIR_QUIET: begin
+        if (cycle >= pair_flush_b_cycle + longint'(PAIR_QUIET_CYCLES))
+          end_pair();
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Check where the old marker fell and go on with the input
+  task automatic end_pair();
+    string name;
+    logic  placed;
+    name = $sformatf("reset pair %0d (%s)", pairs_done + 1, placement_name(reset_condition));
+    pairs_done = pairs_done + 1;
+    drive_state = DRIVE_LINE;
+    if (pair_marker_cycle < 0) begin
+      fail($sformatf("%s: the old flush marker was not taken within %0d cycles of flush beat B", name, PAIR_QUIET_CYCLES));
+      return;
+    end
+    case (reset_condition)
+      WHEN_PAIR_BEFORE: placed = pair_marker_cycle < pair_flush_b_cycle;
+      WHEN_PAIR_SAME: placed = pair_marker_cycle == pair_flush_b_cycle;
+      default: placed = pair_marker_cycle > pair_flush_b_cycle;
+    endcase
+    if (!placed)
+      fail($sformatf("%s: the old marker was taken at cycle %0d and flush beat B at cycle %0d, not as the pair needs",
+                     name, pair_marker_cycle, pair_flush_b_cycle));
+    $display("bench: %s: reset A at cycle %0d, flush A taken at %0d, reset B at %0d, old marker taken at %0d, flush B taken at %0d, then m_hist idle for %0d cycles",
+             name, pair_reset_a_cycle, pair_flush_a_cycle, pair_reset_b_cycle, pair_marker_cycle, pair_flush_b_cycle,
+             PAIR_QUIET_CYCLES);
+  endtask
+
+  // Note the marker taken in a reset pair
+  task automatic watch_pair_marker();
+    if (drive_state != DRIVE_PAIR)
+      return;
+    if (pair_step == PAIR_FLUSH_A || pair_step == PAIR_GAP)
+      fail($sformatf("reset pair %0d (%s): a flush marker was taken before reset B, so no old marker follows it",
+                     pairs_done + 1, placement_name(reset_condition)));
+    else if (pair_marker_cycle < 0)
+      pair_marker_cycle = cycle;
   endtask
 
   // Advance the input driver by one edge
@@ -935,6 +1100,11 @@ module mctf_tb;
               pix_next_data = JUNK_DATA;
               pix_next_user = 2'b00;
               pix_next_last = 1'b0;
+            end else if (is_pair(reset_condition)) begin
+              drive_state = DRIVE_PAIR;
+              flushes_at_reset = flushes;
+              pair_step = reset_is_first ? PAIR_FLUSH_A : PAIR_HOLD;
+              pair_marker_cycle = -1;
             end else begin
               drive_state = DRIVE_LINE;
             end
@@ -945,6 +1115,7 @@ module mctf_tb;
         if (flushes > flushes_at_reset)
           start_reset(1'b0);
       end
+      DRIVE_PAIR: step_pair();
       default: ;
     endcase
 
@@ -977,12 +1148,14 @@ module mctf_tb;
       pix_ready_next = int'(pix_random % 100) < pix_ready_percent;
     end
     hist_ready_next = int'(hist_random % 100) < hist_ready_percent;
+    if (pair_hold)
+      hist_ready_next = 1'b0;
   endtask
 
   // Stop a run that hangs or runs too long
   task automatic step_watchdog(input logic output_beat);
     logic waiting_on_input;
-    waiting_on_input = drive_state == DRIVE_HOLD || drive_state == DRIVE_RESET || finishing;
+    waiting_on_input = drive_state == DRIVE_HOLD || drive_state == DRIVE_RESET || drive_state == DRIVE_PAIR || finishing;
     if (output_beat || waiting_on_input || !outputs_expected())
       quiet_count = 0;
     else
@@ -1027,6 +1200,13 @@ module mctf_tb;
     $display("bench: %0d coarse searches timed, %0d to %0d cycles", searches, search_shortest, search_longest);
     if (searches < out_tiles)
       fail($sformatf("%0d coarse searches timed for %0d tiles out", searches, out_tiles));
+    if (pair_resets > 0) begin
+      $display("bench: %0d of %0d reset pairs done", pairs_done, pair_resets);
+      if (pairs_done != pair_resets)
+        fail($sformatf("%0d of %0d reset pairs done", pairs_done, pair_resets));
+      if (markers != flushes)
+        fail($sformatf("%0d flush beats and %0d markers taken; the block must take one marker for every flush", flushes, markers));
+    end
     if (throughput_enabled) begin
       longint pixels;
       longint span;
@@ -1064,6 +1244,9 @@ module mctf_tb;
 
     if (armed) begin
       check_reset_outputs();
+      if (drive_state == DRIVE_PAIR && pair_step == PAIR_QUIET && m_hist_tvalid)
+        fail($sformatf("reset pair %0d (%s): flush beat B was taken at cycle %0d, and m_hist still offers a beat (tuser %h) with no input since reset A",
+                       pairs_done + 1, placement_name(reset_condition), pair_flush_b_cycle, m_hist_tuser));
       if (s_pix_tvalid && s_pix_tready)
         pix_taken = 1'b1;
       if (m_pix_tvalid && m_pix_tready) begin
@@ -1077,6 +1260,7 @@ module mctf_tb;
       if (s_hist_tvalid && s_hist_tready && s_hist_tuser == USER_FLUSH) begin
         marker_seen = 1'b1;
         markers = markers + 1;
+        watch_pair_marker();
       end
       watch_search(pix_taken);
     end
@@ -1096,6 +1280,13 @@ module mctf_tb;
   always @(negedge clk) begin
     rst_n <= rst_next;
     m_pix_tready <= pix_ready_next;
+
+    // Release m_hist_tready at the edge that takes the old marker
+    if (pair_hold && drive_state == DRIVE_PAIR && pair_step == PAIR_HOLD && reset_condition == WHEN_PAIR_SAME
+        && dma_marker_offered && s_hist_tready && m_hist_tvalid) begin
+      pair_hold = 1'b0;
+      hist_ready_next = 1'b1;
+    end
     m_hist_tready <= hist_ready_next;
     checks_enabled <= armed;
     if (reset_junk_wanted) begin

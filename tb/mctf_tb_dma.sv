@@ -6,6 +6,7 @@ module mctf_tb_dma (
   input  int           latency_min,
   input  int           latency_max,
   input  int           gap_percent,
+  input  int           marker_latency,
   input  int           seed,
   input  logic [255:0] m_hist_tdata,
   input  logic [3:0]   m_hist_tuser,
@@ -19,7 +20,8 @@ module mctf_tb_dma (
   input  logic         s_hist_tready,
   output logic         answer_open,
   output logic         request_waiting,
-  output logic         busy
+  output logic         busy,
+  output logic         marker_offered
 );
 
   timeunit 1ns;
@@ -39,10 +41,6 @@ module mctf_tb_dma (
   localparam int SAMPLES_PER_BEAT = 21;
   localparam int QUEUE_DEPTH = 64;
   localparam int MAX_GAP_CYCLES = 8;
-
-  // Markers come 50 cycles after their flush, so that a second reset can
-  // arrive before the first marker does.
-  localparam int MARKER_LATENCY = 50;
 
   localparam logic [3:0] USER_ANSWER = 4'h1;
   localparam logic [3:0] USER_REQUEST = 4'h1;
@@ -309,7 +307,7 @@ module mctf_tb_dma (
     end
     answer_cut = head_on_link;
     wb_open = 1'b0;
-    push(1'b1, '0, cycle + longint'(MARKER_LATENCY));
+    push(1'b1, '0, cycle + longint'(marker_latency));
   endtask
 
   // Write-back beats into the frame of their parity
@@ -457,6 +455,9 @@ module mctf_tb_dma (
       choose_beat();
     end
   end
+
+  // Show the bench a marker that the next edge can take
+  assign marker_offered = beat_valid && beat_is_marker;
 
   // Drive the link away from the active edge
   always @(negedge clk) begin
