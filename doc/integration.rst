@@ -14,8 +14,9 @@ its origin at (0, 0). The core, where the rows and the macros are, runs from (2.
 2.160) to (300.294, 151.740) um, which is 298.134 x 149.580 um. Both are fixed in the
 flow's settings (``flow/config.tcl``), and every signal pin's layer and rectangle is
 fixed in the pin map ``flow/pin_map.txt``, which ``scripts/pin_map.py`` generated from a
-LEF abstract of release 1.0.1. The floorplan places the pins from the map, so a change
-of the netlist moves neither the outline nor any pin. The floorplan check
+LEF abstract of release 1.0.1 with each stream's ``tready`` on the edge of the stream's
+other pins. The floorplan places the pins from the map, so a change of the netlist
+moves neither the outline nor any pin. The floorplan check
 (``scripts/check_floorplan.py``) fails on any other die or core and on any pin that
 differs from the map. Signal pins are on M4 on the west and east edges and on M5 on the
 north and south edges. M1 to M7 are obstructed over the whole outline in the LEF
@@ -26,8 +27,8 @@ abstract, and M8 and M9 only where the block's grid is.
    =====  ==========================================  =====  ====================================
    edge   ports                                       layer  place
    =====  ==========================================  =====  ====================================
-   west   ``s_pix_*`` inputs, ``m_pix_tready``        M4     below the macros
-   east   ``m_pix_*`` outputs, ``s_pix_tready``       M4     below the macros
+   west   ``s_pix_*``                                 M4     below the macros
+   east   ``m_pix_*``                                 M4     below the macros
    north  ``s_hist_*``, ``m_hist_*``                  M5     between the two macro groups
    south  ``clk``, ``rst_n``                          M5     within 1 um of the centre
    south  ``scan_in*``, ``scan_en``                   M5     5 to 40 um west of the centre
@@ -331,11 +332,11 @@ block as in release 1.1. Setting it with bypass clear and history valid passes t
 chroma bands unfiltered; requests, write-backs and the rate are unchanged. Release 1.1
 ignores the bit.
 
-The change is made with the 1.1 spare cells and routing only. The cells, their places,
-the pins, the outline and the power layers are those of release 1.1, so the 1.1
-abstract and floorplan stand. ``make compare-views`` against the 1.1 views, with the
-interface held (``SAME_INTERFACE=1``), found the same LEF ``SIZE`` (302.454 x 153.9
-um), the same 637 pins and obstructions on all 15 layers, and an SS ``func`` model with
+The chroma bypass change is made with the 1.1 spare cells and routing only. The cells,
+their places, the pins, the outline and the power layers are those of release 1.1, so
+this change leaves the 1.1 abstract and floorplan as they are. ``make compare-views``
+against the 1.1 views, with the interface held (``SAME_INTERFACE=1``), found the same
+LEF ``SIZE`` (302.454 x 153.9 um), the same 637 pins and obstructions on all 15 layers, and an SS ``func`` model with
 the same ports and arc types. Six arcs moved by more than 0.5 ps:
 
 .. table:: Moves of the SS ``func`` model, release 1.2 against 1.1
@@ -356,6 +357,13 @@ Every other value moved by less than 0.5 ps, the clock tree paths by 0.03 ps and
 input capacitance by at most 0.02 fF, and no input gained or lost a hold delay cell.
 The moves are far inside every port's budget, and a top closed on the 1.1 models needs
 no change. The figures are from the change's build in ``runs/eco1-chroma-bypass.rst``.
+
+The layout of release 1.2 also puts each pixel ``tready`` pin on the edge of its own
+stream, so ``s_pix_tready`` takes the west slot that ``m_pix_tready`` held (M4, 0.000
+65.616 0.084 65.640 um) and ``m_pix_tready`` the east slot that ``s_pix_tready`` held
+(M4, 302.370 63.216 302.454 63.240 um). Two pins of the LEF abstract move, so this is
+a change of the interface, not a metal-only change, and you must route both ready
+signals to their new pins.
 
 Changes from release 1.0.1
 --------------------------

@@ -369,9 +369,11 @@ stand on the north edge, mirrored about x so that their address, control and clo
 face the logic, with ``u_cur0_y``, ``u_cur0_c``, ``u_cur1`` and ``u_lvl2`` west of the
 centre and ``u_hist1``, ``u_hist0_y`` and ``u_hist0_c`` east of it. The centre of the
 north edge is left free for the history link registers, ``hist_rx`` and ``hist_tx``,
-under the history pins. Pixel input pins are on the west edge, pixel output on the east,
-history links on the north and scan on the south. Signals use M1 to M7, and power M8 and
-M9. The figures of the floorplan are in the flow document.
+under the history pins. The pins of the pixel input stream (``s_pix_*``, its ``tready``
+included) are on the west edge, those of the pixel output stream (``m_pix_*``, its
+``tready`` included) on the east, the history links on the north and scan on the south.
+Signals use M1 to M7, and power M8 and M9. The figures of the floorplan are in the flow
+document.
 
 Size
 ----

@@ -5,10 +5,11 @@ set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
 
 # Place every signal pin at its rectangle in the pin map
-# The map holds the abstract of release 1.0.1: pixel input on the west edge and pixel
-# output on the east, each in bus order and level with the logic below the macros, the
-# history links on the north edge between the macro groups, clock and reset at the
-# centre of the south edge with the scan inputs west of them and the scan outputs east.
+# The map holds the abstract of release 1.0.1 with each tready on its stream's edge:
+# pixel input on the west edge and pixel output on the east, each in bus order and level
+# with the logic below the macros, the history links on the north edge between the macro
+# groups, clock and reset at the centre of the south edge with the scan inputs west of
+# them and the scan outputs east.
 set placed 0
 set map [open $pin_map]
 while {[gets $map line] >= 0} {

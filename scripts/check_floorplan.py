@@ -186,9 +186,7 @@ def check_pins(check, block, macros):
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         side, box = pin_side(block, bterm)
-        if name in ("s_pix_tready", "m_pix_tready"):
-            wanted = "east" if name == "s_pix_tready" else "west"
-        elif name.startswith("s_pix_"):
+        if name.startswith("s_pix_"):
             wanted = "west"
         elif name.startswith("m_pix_"):
             wanted = "east"
@@ -528,8 +526,26 @@ def selftest(block, settings, stage):
     print(f"check_floorplan: selftest, m_pix_tdata[0] 144 nm north: {failures[:2]}")
     caught += any(failure.startswith("every signal pin at its rectangle") for failure in failures)
 
-    if caught == 7:
-        print("check_floorplan: selftest PASS, all six faults caught and the used spare counted on its chain")
+    # Exchange the two pixel tready pins, as placed by release 1.1 and earlier
+    ready_boxes = {}
+    for name in ("s_pix_tready", "m_pix_tready"):
+        bpin = next(iter(block.findBTerm(name).getBPins()))
+        box = next(iter(bpin.getBoxes()))
+        ready_boxes[name] = (bpin, box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        odb.dbBox.destroy(box)
+    for name, other in (("s_pix_tready", "m_pix_tready"), ("m_pix_tready", "s_pix_tready")):
+        odb.dbBox.create(ready_boxes[name][0], ready_boxes[other][1], *ready_boxes[other][2])
+    check = run_checks(block, settings, stage, quiet=True)
+    print(f"check_floorplan: selftest, s_pix_tready and m_pix_tready exchanged: "
+          f"pins on their sides ({check.details['pins on their sides']}); {len(check.failures)} failed")
+    caught += any(failure.startswith("pins on their sides") and "s_pix_tready east" in failure
+                  and "m_pix_tready west" in failure for failure in check.failures)
+    for name, (bpin, layer, shape) in ready_boxes.items():
+        odb.dbBox.destroy(next(iter(bpin.getBoxes())))
+        odb.dbBox.create(bpin, layer, *shape)
+
+    if caught == 8:
+        print("check_floorplan: selftest PASS, all seven faults caught and the used spare counted on its chain")
         return 0
     print("check_floorplan: selftest FAIL, a fault went unnoticed or the used spare was not counted")
     return 1
