@@ -183,8 +183,6 @@ def pin_side(rect, width, height):
 
 
 def wanted_side(name):
-    if name in ("s_pix_tready", "m_pix_tready"):
-        return "east" if name == "s_pix_tready" else "west"
     if name.startswith("s_pix_"):
         return "west"
     if name.startswith("m_pix_"):
@@ -307,6 +305,15 @@ def damage(text, kind):
         left, bottom, right, top = (float(value) for value in match.groups()[1:])
         moved = f"{left:.3f} {bottom + 5:.3f} {right:.3f} {top + 5:.3f}"
         return text[:match.start(2)] + moved + text[match.end(5):]
+    if kind == "swapped tready pins":
+        # Put each pixel stream's tready on the other stream's edge
+        rects = {}
+        for name in ("s_pix_tready", "m_pix_tready"):
+            match = re.search(r"  PIN " + name + r"\n(?:.*\n)*?\s*RECT\s+(\S+ \S+ \S+ \S+)", text)
+            rects[name] = match
+        first, second = sorted(rects.values(), key=lambda match: match.start(1))
+        return (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] +
+                first.group(1) + text[second.end(1):])
     if kind == "shrunk outline":
         match = re.search(r"SIZE (\S+) BY (\S+) ;", text)
         width, height = (float(value) for value in match.groups())
@@ -318,6 +325,7 @@ def damage(text, kind):
 
 SELFTEST_CASES = {
     "moved pin": "every LEF signal pin labelled in the GDS on its layer inside its shape",
+    "swapped tready pins": "pins on their sides",
     "shrunk outline": "outline equal",
     "no M8 obstruction": "M8 metal of the GDS under obstructions or pins",
 }
