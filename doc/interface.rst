@@ -190,7 +190,7 @@ packs an answer beat into its memories (a beat is 2.1 writes into a 128-bit macr
 and the analysis, which come first on that macro, use it. How long a beat is held is
 free. The longest hold in the bench's runs is 23 cycles at SAD_ELEMS = 8 and 97 at
 SAD_ELEMS = 24 (figure ``s_hist_wait_max`` of
-``RATE_RUNS=all scripts/rate_check.sh 8 24`` at commit 6382ea6). Requests and write-back
+``RATE_RUNS=all scripts/rate_check.sh 8 24`` at commit 689749b). Requests and write-back
 packets share ``m_hist``: a packet is never split, and when a request and a write-back
 packet are both ready the request goes first. Requests go in the order of their
 triggers, and W1 goes before W2 when both are triggered in one cycle. Within one
