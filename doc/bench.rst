@@ -47,6 +47,19 @@ runs them on the synthesized and final netlists.
                        leaving the frame
    ``bypass``          a frame at the reset configuration, then one      ``m_pix`` ready 80%, latency 0 to 128, gaps after
                        with bypass set and history valid                 10% of answer beats
+   ``chroma_switch``   a frame with history not valid, then seven tiles  as ``workload``
+                       with history valid at full rate, with packets
+                       that set, clear, set and clear chroma bypass
+                       before tiles 1 to 4 and set it again before
+                       tile 6
+   ``chroma_ignored``  six tiles with chroma bypass set, first with      as ``bypass``
+                       history not valid, then with bypass set and
+                       history valid, then with bypass set alone
+   ``chroma_reset``    four tiles with chroma bypass set against the     as ``workload``
+                       zero history of a new block, a reset while the
+                       second tile goes out, then a packet in the first
+                       cycle after reset and three tiles with chroma
+                       bypass clear
    ``flush_twice``     three reset pairs (below), each after two tiles   as ``workload``, with markers 60 cycles after
                        that have left the block, then a frame and eight  their flush and ``m_hist_tready`` low after the
                        tiles of the next with history valid              second reset of each pair until its release
@@ -54,7 +67,9 @@ runs them on the synthesized and final netlists.
 
 A run prints its progress (tiles out, resets, the end of the input) and ends with
 ``BENCH PASS``, or stops at its first ``BENCH FAIL`` line. ``+fail_limit=N`` lets a
-run go on to N failures.
+run go on to N failures. The bench reads each run's vectors from ``+cases=DIR``
+(default ``tests/cases``). The three chroma runs keep theirs in
+``tests/cases/chroma_bypass/``, and ``design.json`` gives them that folder.
 
 Checks
 ------
@@ -131,10 +146,9 @@ Reset pairs
 A reset pair is two resets, each with ``rst_n`` low at one edge, and no input from
 the first (reset A) until 2,000 cycles after the second (reset B). Flush beat A is
 taken at once, and reset B comes 10 cycles later. Marker A comes 60 cycles after flush
-beat A, so it arrives about 50 cycles after reset B, and the block must discard it as
-the marker of reset B. From reset B, ``m_hist_tready`` is low, so flush beat B waits.
-Each pair of ``flush_twice`` releases ``m_hist_tready`` at a different time, which
-puts the taking of marker A before, at or after the edge that takes flush beat B:
+beat A, about 50 cycles after reset B, and the block must take it as the marker of
+reset B. From reset B ``m_hist_tready`` is low, so flush beat B waits. Each pair of
+``flush_twice`` releases ``m_hist_tready`` at a different time:
 
 .. table:: Reset pairs of ``flush_twice``
 
@@ -146,77 +160,35 @@ puts the taking of marker A before, at or after the edge that takes flush beat B
    3     20 cycles after reset B                          after flush beat B
    ====  ===============================================  ============================
 
-After each pair the run requires:
+After each pair the run requires exactly one flush beat after each reset,
+``m_hist_tvalid`` low for 2,000 cycles from the edge after flush beat B, and marker A
+taken within those cycles, before, at or after flush beat B as the pair intends. At
+the end every flush beat must have been answered by one marker that the block took,
+and the DMA model must hold no beat. ``s_hist_tready`` is low while the block is idle
+(Interface specification, Idle), so a later marker waits in the DMA model until the
+next tile starts. The tiles between the pairs and after the last pair are compared with
+the model as in every other run, and the run ends with
+``bench: 3 of 3 reset pairs done``. On the RTL of commit bd72586 it stops at pair 1
+with the flush beat still offered after the DMA took it
+(``runs/flush-second-reset.rst``).
 
-* exactly one flush beat after each reset, and ``m_hist_tvalid`` low in every cycle
-  from the edge after flush beat B for 2,000 cycles;
-* marker A taken within those cycles, and taken before, at or after flush beat B as
-  the pair intends.
+Chroma bypass runs
+------------------
 
-At the end of the run, every flush beat must have been answered by one marker that the
-block took, and the DMA model must hold no beat. While the block is idle after its
-marker, ``s_hist_tready`` may be low, so a later marker can wait in the DMA model until
-the next tile starts. No request may go out before a marker has been taken after the
-latest reset. The tiles between the pairs and after the last pair are compared with
-the model like every other run.
+The chroma runs set chroma bypass (register 0x02 bit 2). In ``chroma_switch`` the
+chroma of tiles 1, 3 and 6 of the second frame leaves exactly as it came in, and the
+chroma history written back is their current chroma bands, while luma is filtered.
+Every other filtered tile has its chroma filtered too. The generator refuses a run in
+which this does not hold. The history written by the first frame is not zero, which
+matters because a select that reads ``C | P`` in place of ``C`` gives the right answer
+against zero history. Bit 2's reset value cannot be seen at the ports: filtering after
+a reset needs a write of register 0x02, and that write also sets bit 2.
+``chroma_reset`` therefore shows that filtering resumes after the reset, with the tiles
+in flight at the reset discarded.
 
-On the RTL of commit bd72586 the run stops at pair 1, where the flush beat stays
-offered after the DMA took it::
-
-   BENCH FAIL reset pair 1 (old marker before flush beat B): flush beat B was taken at cycle 7393, and m_hist still offers a beat (tuser f) with no input since reset A (cycle 7394)
-
-Chroma bypass runs (release 1.2)
---------------------------------
-
-Release 1.2 adds chroma bypass (register 0x02 bit 2) as a metal-only change, so the
-release 1.1 RTL, model and bench stay as they are and the change is a set of patches in
-``eco/chroma_bypass/``: ``rtl.patch``, ``model.patch`` (model, tests and vector
-generator) and ``tb.patch``. ``make eco1-src`` copies ``rtl/``, ``tb/`` and ``model/``
-to ``build/eco1/src/``, applies the patches and writes ``build/eco1/design.json``, whose
-sources lead from the project root into the copy. Sign-off reads that file through
-``signoff/mctf_eco1.toml``. The copy is rebuilt only when a patch or a source changes.
-
-The patched bench takes its case folder from ``+cases=DIR`` (default ``tests/cases``),
-so the eight runs above read their vectors as before. Three runs are added, with
-vectors in ``tests/cases/chroma_bypass/`` written by the patched generator
-(``make eco1-cases``).
-
-.. table:: Chroma bypass runs (``build/eco1/design.json``)
-
-   ==================  ================================================  ==================================================
-   run                 input                                             sinks and DMA
-   ==================  ================================================  ==================================================
-   ``chroma_switch``   a frame with history not valid, then seven tiles  as ``workload``
-                       with history valid at full rate, with packets
-                       that set, clear, set and clear bit 2 before
-                       tiles 1 to 4 and set it again before tile 6
-   ``chroma_ignored``  six tiles with bit 2 set, first with history not  as ``bypass``
-                       valid, then with bypass set and history valid,
-                       then with bypass set alone
-   ``chroma_reset``    four tiles with bit 2 set against the zero        as ``workload``
-                       history of a new block, a reset while the second
-                       tile goes out, then a packet in the first cycle
-                       after reset and three tiles with bit 2 clear
-   ==================  ================================================  ==================================================
-
-In ``chroma_switch`` the chroma of tiles 1, 3 and 6 of the second frame leaves exactly
-as it came in, and the chroma history written back is their current chroma bands,
-while luma is filtered. Every other filtered tile has its chroma filtered too. The
-generator refuses a run in which this does not hold. The history written by the first
-frame is not zero, which matters because a select that reads ``C | P`` in place of
-``C`` gives the right answer against zero history. Bit 2's reset value cannot be seen
-at the ports: filtering after a reset needs a write of register 0x02, and that write
-also sets bit 2. ``chroma_reset`` therefore shows that filtering resumes after the
-reset, with the tiles in flight at the reset discarded.
-
-``make eco1-bench-selftest`` builds the patched bench on the patched RTL, where the
-three runs must pass, and on the release 1.1 RTL, where ``chroma_switch`` and
-``chroma_reset`` must fail on a compared output pixel or write-back beat and
-``chroma_ignored`` must pass, because release 1.1 ignores bit 2. ``make test`` runs it.
-``make eco1-bench-netlist-selftest`` does the same for ``chroma_switch`` and
-``chroma_ignored`` on the release 1.1 final netlist (``GATE_NETLIST``, default
-``build/flow/final.v``), and ``make eco1-bench-netlist ECO1_NETLIST=FILE`` runs the
-three new runs on the ECO netlist, where each must pass.
+Release 1.1 ignores bit 2. On its RTL ``chroma_switch`` and ``chroma_reset`` fail on a
+compared output pixel and ``chroma_ignored`` passes, and on its final netlist
+``chroma_switch`` fails and ``chroma_ignored`` passes (``runs/chroma-bypass-patch.rst``).
 
 Running the bench
 -----------------

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 only the requirements and the plan. Each finding below was shown with a concrete case,
 the plan was changed, and the last column names the test or run that must show the
 fix. No requirement was eased. A second round of cases, found by reading the plan and
-the requirements, follows the first, and the reviews of the release 1.1 and 1.2 plans come last.
+the requirements, follows the first. The reviews of the release 1.1 and 1.2 plans come
+next, and the faults that made release 1.2 a new layout come last.
 
 First round
 -----------
@@ -152,9 +153,11 @@ route ended with no marker and ``make stack-pins`` passed on its routed database
 Release 1.2 plan
 ----------------
 
-Release 1.2 adds chroma bypass (register 0x02 bit 2) as a metal-only change of the
-release 1.1 database, made with its spare cells, and judges it with a sign-off
-configuration of its own, ``mctf_eco1``. A review of its plan found six faults. The
+The plan of release 1.2 added chroma bypass (register 0x02 bit 2) as a metal-only
+change of the release 1.1 database, made with its spare cells, and judged it with a
+sign-off configuration of its own, ``mctf_eco1``. That change was built and judged but
+not released, and its scripts run at commit 2a60a82 (see Release 1.2 layout below). A
+review of its plan found six faults. The
 runs in the last column are recorded in ``runs/eco1-chroma-bypass.rst``,
 ``runs/chroma-bypass-patch.rst`` and ``runs/spare-rule.rst`` for the integration build
 of commit 6714153:
@@ -193,8 +196,9 @@ U6, one ``--record`` run wrote the rows of ``mctf_eco1``, and the judged run's
                   change. Listing the signal layers fails on the first  ``placement`` and ``nets_rerouted`` hold the
                   new wire.                                             metal-only claim.
    U4   serious   Sign-off resolves the design file and the bench       make writes the patched copy under ``build/`` with a  ``signoff run signoff/mctf_eco1.toml
-                  paths from the project root, so a configuration       design file whose paths lead into it from the root,   --only lock,design,bench`` in CI, and the
-                  that names a copy's design file judges the 1.1 RTL    and the bench takes its case folder by plusarg.       new runs failing on the 1.1 RTL
+                  paths from the project root, so a configuration       design file whose paths lead into it from the root,   --only lock,design,bench`` at commit
+                  that names a copy's design file judges the 1.1 RTL    and the bench takes its case folder by plusarg.       2a60a82, and the new runs failing on
+                                                                                                                              the 1.1 RTL
                   and bench, and misses the new cases. Run inside the
                   copy, ``lock`` finds no locked limits.
    U5   minor     Five chains hold 1,449 flip-flops and eleven hold     Each new flip-flop goes into a different chain of     ``make check-floorplan`` on the ECO
@@ -202,4 +206,47 @@ U6, one ``--record`` run wrote the rows of ``mctf_eco1``, and the judged run's
                   1,451 against 1,449 and fails the balance check.      order.
    U6   minor     ``record`` has no rows for ``mctf_eco1``, so the      One ``--record`` run on the first full ECO build,     The release run's ``record`` check
                   first ECO sign-off fails it.                          committed before the judged run.
+   ===  ========  ====================================================  ====================================================  ==========================================
+
+Release 1.2 layout
+------------------
+
+Two faults of release 1.1 need a new layout, so release 1.2 is rebuilt from the RTL,
+which now holds chroma bypass as well, in place of the metal-only change above. They
+change the architecture in two places. A port register that loads only while its
+unit's gate is enabled needs that gate open for as long as a beat is offered, taken or
+held at the port. Each pixel stream's ``tready`` pin is on the edge of its stream's
+other pins. ``m_pix`` needs no change under the rule, because ``blend_en`` stays high
+until the last output beat has been taken. The runs are recorded in
+``runs/flush-second-reset.rst``, ``runs/tready-pins.rst`` and, for the layout,
+``runs/layout-1.2.rst``.
+
+.. table::
+
+   ===  ========  ====================================================  ====================================================  ==========================================
+   #    severity  failing case                                          fix                                                   covered by
+   ===  ========  ====================================================  ====================================================  ==========================================
+   V1   serious   After a second reset, flush beat B waits with         ``hist_gate_en = hist_en | gate_reset |               Bench run ``flush_twice``. On the RTL of
+                  ``m_hist_tready`` low, and the first reset's marker   m_hist_tvalid | s_hist_tready | in_valid`` (of        bd72586 reset pair 1 fails (flush beat B
+                  arrives before it is taken. The marker sets           ``hist_rx``), so the port registers load while a      taken at cycle 7393, ``m_hist`` still
+                  ``flushed`` and no tile is in flight, so ``hist_en``  beat is offered, taken or held.                       offering a beat at 7394). With the fix all
+                  falls, and with it the load enable of the ``m_hist``                                                        three pairs pass.
+                  port registers. When the DMA takes flush beat B,
+                  ``m_hist_tvalid`` is never cleared, and a flush beat
+                  moves at 1,998 of the next 2,000 edges, until a tile
+                  arrives.
+   V2   serious   Once ``hist_en`` is low, ``s_hist_tready`` stays      ``s_hist_tready`` drops once ``hist_en`` is low, and  ``flush_twice``: every flush answered by
+                  high with the gate off. A marker offered at idle is   the gate stays open while it is high. A beat offered  one marker that the block took, and the
+                  taken by the port and never reaches ``hist_rx``. If   at idle waits until the next tile starts or the next  DMA model empty at the end
+                  it is the only marker after the latest reset, the     reset (Interface specification, Idle).
+                  block waits for a marker that the DMA has already
+                  sent, and no request goes out.
+   V3   serious   ``s_pix_tready`` is on the east edge and              Each stream's ``tready`` is placed on its stream's    ``make check-floorplan`` and its self-test
+                  ``m_pix_tready`` on the west. The upstream partner,   edge. The two pins exchange their slots, so no other  (the two pins exchanged); ``make
+                  west of the block, needs ``s_pix_tready`` from the    pin moves. Two LEF pins move, so this changes the     views-check`` and the self-test of
+                  east edge. M1 to M7 are obstructed over the outline,  interface, and the layout is rebuilt.                 ``check_abstract.py``; the layout record
+                  so its wire crosses the block's 302 um between the                                                          ``runs/layout-1.2.rst``
+                  M8 and M9 straps or runs 429 um around the south
+                  side, outside the block's sign-off and inside the
+                  partners' 355 ps.
    ===  ========  ====================================================  ====================================================  ==========================================

@@ -41,17 +41,19 @@ is taken over as long as every input is still byte for byte the same.
    ``views``                     hand-off views in ``build/flow/views/``
    ``check-floorplan``           floorplan and scan check on the floorplan and placed databases
    ``check-floorplan-selftest``  shows that the check catches a rotated macro, a cut chain, a
-                                 wider die and a moved pin, and counts a used spare flip-flop
+                                 wider die, a moved pin and the two pixel ``tready`` pins
+                                 exchanged, and counts a used spare flip-flop
    ``check-floorplan-final``     the same check on a final database, ``FINAL_DIR/final.odb``
    ``early``                     ``signoff run --early`` on the placed database
    ``ci-flow``                   quick ``gplace``, ``check-floorplan``, its self-test and
                                  ``early``, as CI runs them
    ``test``                      the model's tests, ``signoff run --only
-                                 lock,design,bench,coverage,mutants``, ``ci-flow``,
-                                 ``xcheck-rtl`` and ``xcheck-selftest``
+                                 lock,design,bench,coverage,mutants``, ``bench-selftest``,
+                                 ``formal``, ``formal-selftest``, ``ci-flow``, ``xcheck-rtl``
+                                 and ``xcheck-selftest``
    ``signoff``                   the whole flow with the ECO stages, the views, a full
-                                 ``signoff run`` and, beside it, the project's own steps, with
-                                 a line for each
+                                 ``signoff run signoff/mctf.toml`` and, beside it, the
+                                 project's own steps, with a line for each
    ``measure``                   utilization, SLVT share, gated share, insertion and skew at
                                  SS, TT and FF, on the final database and its parasitics
    ``scan-flush``                shifts patterns through every chain of the final netlist
@@ -66,14 +68,8 @@ is taken over as long as every input is still byte for byte the same.
    ``picture``                   ``doc/layout.png`` by unit and ``runs/clock-nets.png``
    ``formal``                    the proofs about mutant survivors 18 and 110, with SymbiYosys
    ``formal-selftest``           each proof shown to fail on a bad input
-   ``eco1-src``                  the patched copy ``build/eco1/src`` and its design file
-                                 ``build/eco1/design.json``
-   ``eco1-synth``                ``flow/synth.tcl`` on the patched RTL, for ``equiv``
-   ``eco1``                      the chroma bypass change on the release 1.1 final database:
-                                 edit, ECO route and final files in ``build/eco1/flow``
-   ``eco1-views``                hand-off views of the change in ``build/eco1/flow/views``
-   ``signoff-mctf``,             ``signoff`` of one configuration with its own steps;
-   ``signoff-eco1``              ``signoff`` runs both
+   ``compare-views``             differences from an earlier release's views, named by
+                                 ``OLD_VIEWS``
    ``clean``                     removes ``build/flow`` and the sign-off folders
    ============================  ==============================================================
 
@@ -84,21 +80,18 @@ use one, because the resizer's many small timing updates ran about three times f
 on one thread than on eight on a shared machine.
 
 The own steps (``measure``, ``scan-flush``, ``power-shares``, ``xcheck``, ``views-check``,
-``check-floorplan-final``, ``scan-enable-arrival`` and ``compare-views``) judge
-``build/flow`` unless you point them elsewhere. ``FINAL_DIR`` names the folder that holds
-``final.odb``, ``final.v``, ``final.spef`` and ``views/``, ``SOURCE_ROOT`` the folder with
-the bench and its test cases, and ``DESIGN_FILE`` the design file whose RTL list the
-four-state run reads. Their work folders (``gatelevel``, ``xcheck``) then sit beside
-``FINAL_DIR``, and the Liberty copies stay in ``build/flow/lib``. The ECO database of
-release 1.2 is judged with the patched sources, for example::
+``check-floorplan-final`` and ``scan-enable-arrival``) are those that ``make signoff``
+runs beside the sign-off command. They judge ``build/flow`` unless you point them
+elsewhere. ``FINAL_DIR`` names the folder that holds ``final.odb``, ``final.v``,
+``final.spef`` and ``views/``, ``SOURCE_ROOT`` the folder with the bench and its test
+cases, and ``DESIGN_FILE`` the design file whose RTL list the four-state run reads.
+Their work folders (``gatelevel``, ``xcheck``) then sit beside ``FINAL_DIR``, and the
+Liberty copies stay in ``build/flow/lib``.
 
-   make measure scan-flush power-shares xcheck views-check check-floorplan-final scan-enable-arrival \
-     FINAL_DIR=build/eco1/flow SOURCE_ROOT=build/eco1/src DESIGN_FILE=build/eco1/design.json
-   make compare-views FINAL_DIR=build/eco1/flow OLD_VIEWS=build/flow/views SAME_INTERFACE=1
-
-With ``SAME_INTERFACE=1``, ``compare-views`` fails when the LEF size, a pin, an
-obstruction layer, a port, a direction or an arc type differs, and still only lists
-moved values.
+``compare-views`` runs by hand and lists what moved against an earlier release's
+views, for example ``make compare-views OLD_VIEWS=build/release-1.1/views``. With
+``SAME_INTERFACE=1`` it also fails when the LEF size, a pin, an obstruction layer, a
+port, a direction or an arc type differs.
 
 The stage scripts print their progress as lines that start with the stage name, and
 each writes a report ``build/flow/STAGE.rpt`` with the worst slacks, the total
@@ -330,12 +323,11 @@ of release 1.0.1, whose pins the pin placer had placed in these regions:
 Each interface is placed as one group in bus order. The two history links have 263
 pins each, so each group needs 25 um of the north edge at two tracks of M5 a pin.
 
-Release 1.0.1's pin script grouped the pixel pins by direction, so it put
-``m_pix_tready`` on the west edge and ``s_pix_tready`` on the east, away from the
-partner of their own stream. ``scripts/pin_map.py`` puts every
-stream's ``tready`` on the edge of the stream's other pins, and where two ready pins
-are on the wrong edges it exchanges their slots, so no other pin moves. It reads either
-a LEF abstract or a pin map. The map in the repository was made from the earlier map:
+A stream's ``tready`` runs to the same partner as its ``tvalid``, so
+``scripts/pin_map.py`` puts it on the edge of the stream's other pins. Where two ready
+pins are on the wrong edges, it exchanges their slots, so that no other pin moves.
+Releases 1.0.1 and 1.1 had ``m_pix_tready`` on the west edge and ``s_pix_tready`` on the
+east, and the map in the repository was made from their map:
 
 .. code-block:: text
 
@@ -630,31 +622,28 @@ last marker (``runs/layout2.rst``). ``runs/eco.rst`` has the first layout's tria
 Functional change after hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A logic change to a released layout is made with its spare cells and routing alone,
-so that the base layers, the placement, the pins and the outline stay those of the
-release. Release 1.2's chroma bypass is the first such change (``eco/chroma_bypass/``).
-It is made in these steps:
+A logic change to a released layout can be made with its spare cells and routing
+alone, so that the base layers, the placement, the pins and the outline stay those of
+the release. It is made in these steps:
 
-#. Write the RTL change as a patch. ``make eco1-src`` applies it to a copy of the
-   sources under ``build/eco1/src`` and writes a design file whose paths lead into the
-   copy from the project root, because sign-off resolves every path from there.
-   ``make eco1-synth`` synthesizes the copy with the release's own script. The result
-   is the reference for ``equiv``.
+#. Write the RTL change as a patch and apply it to a copy of the sources under
+   ``build/``, with a design file whose paths lead into the copy from the project
+   root, because sign-off resolves every path from there. Synthesize the copy with the
+   release's own script. The result is the reference for ``equiv``.
 #. Work out the netlist change by hand from the RTL change. List the registers that
    the change adds and the cones that it alters, and trace every cone from the
    registers it feeds back to registers and macros. The kit has no two-input
    multiplexer, so a select can be read in both polarities inside one cone. Every
    load of either polarity must move.
-#. Write the edit as a script that finds every object by query
-   (``eco/chroma_bypass/edit.tcl``). It takes the nearest unused spares, reconnects
-   their pins, stitches each new flip-flop into a scan chain at its place in the
-   chain's clock arrival order, and removes the wires of every net whose pins
-   changed. A spare is a cell whose inputs are all on tie nets, so a used spare keeps
-   its name and counts as any other cell. The edit fails if a cell was added, removed,
-   moved or resized.
+#. Write the edit as a script that finds every object by query. It takes the nearest
+   unused spares, reconnects their pins, stitches each new flip-flop into a scan chain
+   at its place in the chain's clock arrival order, and removes the wires of every net
+   whose pins changed. A spare is a cell whose inputs are all on tie nets, so a used
+   spare keeps its name and counts as any other cell. The edit fails if a cell was
+   added, removed, moved or resized.
 #. Fix hold at the new pins with spare buffers, and setup with spares and routing.
-   The changed nets have no parasitics at this point, so the edit times them on
-   placement estimates with a 15 ps margin.
+   The changed nets have no parasitics at this point, so time them on placement
+   estimates with a 15 ps margin.
 #. Route the changed nets among the kept wires with ``flow/eco_route.tcl``, then run
    ``flow/final.tcl`` and ``flow/gds.py`` as for the release. The final stage refuses
    a route that left markers.
@@ -663,12 +652,35 @@ It is made in these steps:
    ``pins`` and ``outline``. Its ``layers`` are the power layers M8, V8 and M9 only,
    since every signal layer may change. Goals of 0 cells added, removed, moved and
    resized, and at most 150 rerouted nets, state the metal-only claim. Run the own
-   steps on the change's folder (``FINAL_DIR=build/eco1/flow``), and
-   ``compare-views`` with ``SAME_INTERFACE=1`` against the release's views.
+   steps on the change's folder with ``FINAL_DIR``, ``SOURCE_ROOT`` and
+   ``DESIGN_FILE``, and ``compare-views`` with ``SAME_INTERFACE=1`` against the
+   release's views.
+
+The chroma bypass change (register 0x02 bit 2) on the release 1.1 database is the
+example. Its edit, patches and make rules are in ``eco/chroma_bypass/`` and its
+configuration is ``signoff/mctf_eco1.toml``. They stay outside make and CI, because
+the RTL now holds chroma bypass itself, and they run at commit 2a60a82, whose RTL and
+flow are those of release 1.1 (commit 3b52f3e) and whose Makefile includes
+``eco/chroma_bypass/patch.mk`` and ``layout.mk``::
+
+   git worktree add ../mctf-eco1 2a60a82
+   cd ../mctf-eco1
+   make final views
+   make signoff-eco1
+
+``make final views`` rebuilds the release 1.1 database and its views. ``make
+signoff-eco1`` makes the patched copy and its synthesis, runs ``make eco1`` (edit, route
+of the changed nets and final files in ``build/eco1/flow``) and ``make eco1-views``, and
+judges that folder with ``mctf_eco1`` and the own steps. The other targets (the
+patched copy's vectors and the bench self-tests) are in the two ``.mk`` files at that
+commit. The limits file of that commit predates the size limit of 50,000 cells, so
+``lock`` fails there against the locked limits.
 
 On the release 1.1 database the chroma bypass edit used 17 spares and changed 41 nets,
 and its route ended with no marker in four passes and 24 minutes, with 54 nets
-rerouted (``runs/eco1-chroma-bypass.rst``).
+rerouted (``runs/eco1-chroma-bypass.rst``). That database was not released. Release
+1.2 moves two pins, which a metal-only change cannot do, so its layout is rebuilt from
+the RTL (``runs/layout-1.2.rst``).
 
 ``final.tcl`` fills the rows with fillers of every flavour, so that each gap matches
 its neighbours' implant, and writes the final database, DEF and netlist before
@@ -749,9 +761,10 @@ KLayout technology). It fails unless:
   under an obstruction or a pin of its layer, and M1 to M7 are obstructed over the
   whole outline.
 
-``make views-check-selftest`` writes three damaged copies of the abstract, with one
-pin moved 5 um along its edge, with the outline 1 um smaller each way, and without the
-M8 obstruction, and passes only when the check passes on the abstract and fails on
+``make views-check-selftest`` writes four damaged copies of the abstract, with one
+pin moved 5 um along its edge, with the rectangles of ``s_pix_tready`` and
+``m_pix_tready`` exchanged, with the outline 1 um smaller each way, and without the M8
+obstruction, and passes only when the check passes on the abstract and fails on
 each copy for that fault.
 
 ``make views-check`` then reads the six timing models (``scripts/check_view_arcs.py``).
@@ -840,11 +853,12 @@ out. A used spare keeps its ``spare_`` name and is counted like any other flip-f
 a chain that reaches a spare with its clock still tied fails.
 
 ``make check-floorplan-selftest`` damages a passing database in memory, once with a
-macro in ``R0``, once with a cut chain, once with a die 54 nm wider and once with a pin
-moved 144 nm. It then puts a spare flip-flop at the head of the shortest chain, clocked
-from the first flip-flop's leaf net, which must pass with that chain one longer, then
-with its clock left tied, which must fail that chain, and at the head of the longest
-chain, which must fail the balance. It passes only when all of these hold.
+macro in ``R0``, once with a cut chain, once with a die 54 nm wider, once with a pin
+moved 144 nm and once with ``s_pix_tready`` and ``m_pix_tready`` exchanged. It then
+puts a spare flip-flop at the head of the shortest chain, clocked from the first
+flip-flop's leaf net, which must pass with that chain one longer, then with its clock
+left tied, which must fail that chain, and at the head of the longest chain, which must
+fail the balance. It passes only when all of these hold.
 
 ``make check-floorplan-final`` runs the same checks on a final database. On release 1.1
 (``build/flow/final.odb``) it passes with 16 chains of 1,449 and 1,450 flip-flops and

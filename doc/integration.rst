@@ -335,44 +335,36 @@ release 1.1 they read 99.37% (23,050 of 23,195 flip-flops) and 98.83% (23,050 of
 Changes in release 1.2
 ----------------------
 
+The layout of release 1.2 is rebuilt from the RTL by the flow, so it is not a
+metal-only change of release 1.1. The outline and every pin but two are those of
+release 1.1. Three things change for the chip.
+
 Release 1.2 adds chroma bypass, bit 2 of configuration register 0x02 (Pixel input in
 the interface specification). It resets to 0, and a top that never writes it sees the
 block as in release 1.1. Setting it with bypass clear and history valid passes the
-chroma bands unfiltered; requests, write-backs and the rate are unchanged. Release 1.1
+chroma bands unfiltered. Requests, write-backs and the rate are unchanged. Release 1.1
 ignores the bit.
 
-The chroma bypass change is made with the 1.1 spare cells and routing only. The cells,
-their places, the pins, the outline and the power layers are those of release 1.1, so
-this change leaves the 1.1 abstract and floorplan as they are. ``make compare-views``
-against the 1.1 views, with the interface held (``SAME_INTERFACE=1``), found the same
-LEF ``SIZE`` (302.454 x 153.9 um), the same 637 pins and obstructions on all 15 layers, and an SS ``func`` model with
-the same ports and arc types. Six arcs moved by more than 0.5 ps:
+Each pixel ``tready`` pin is now on the edge of its own stream, so two pins of the LEF
+abstract move and the interface changes. Route both ready signals to their new pins.
 
-.. table:: Moves of the SS ``func`` model, release 1.2 against 1.1
+.. table:: Pixel ready pins (M4, rectangle in um)
 
-   ===========================  ===================  ======================
-   arc                          port                 release 1.1 to 1.2
-   ===========================  ===================  ======================
-   input setup, rise            ``scan_in[3]``       94.98 to 98.83 ps
-   input setup, fall            ``scan_in[3]``       122.62 to 125.85 ps
-   input hold, rise             ``scan_in[3]``       -47.92 to -51.61 ps
-   input hold, fall             ``scan_in[3]``       -61.77 to -64.63 ps
-   input hold, fall             ``s_pix_tuser[1]``   86.57 to 87.36 ps
-   input hold, rise             ``s_pix_tuser[0]``   57.56 to 58.11 ps
-   ===========================  ===================  ======================
+   ==================  =====================================  =====================================
+   port                release 1.1                            release 1.2
+   ==================  =====================================  =====================================
+   ``s_pix_tready``    east, 302.370 63.216 302.454 63.240    west, 0.000 65.616 0.084 65.640
+   ``m_pix_tready``    west, 0.000 65.616 0.084 65.640        east, 302.370 63.216 302.454 63.240
+   ==================  =====================================  =====================================
 
-Chain 3 takes one of the four new flip-flops, which moves the ``scan_in[3]`` arcs.
-Every other value moved by less than 0.5 ps, the clock tree paths by 0.03 ps and the
-input capacitance by at most 0.02 fF, and no input gained or lost a hold delay cell.
-The moves are far inside every port's budget, and a top closed on the 1.1 models needs
-no change. The figures are from the change's build in ``runs/eco1-chroma-bypass.rst``.
+The history link behaves differently while the block is idle (Interface
+specification, Reset and Idle). ``s_hist_tready`` is low while the block is idle, so a
+beat that the DMA offers then waits until the next tile starts or the next reset. The
+block sends exactly one flush beat after each reset. A DMA must therefore not depend on
+a beat, a late flush marker included, being taken while the block is idle.
 
-The layout of release 1.2 also puts each pixel ``tready`` pin on the edge of its own
-stream, so ``s_pix_tready`` takes the west slot that ``m_pix_tready`` held (M4, 0.000
-65.616 0.084 65.640 um) and ``m_pix_tready`` the east slot that ``s_pix_tready`` held
-(M4, 302.370 63.216 302.454 63.240 um). Two pins of the LEF abstract move, so this is
-a change of the interface, not a metal-only change, and you must route both ready
-signals to their new pins.
+The moves of the timing models against release 1.1 are listed after the layout run in
+``runs/layout-1.2.rst``.
 
 Changes from release 1.0.1
 --------------------------

@@ -161,6 +161,23 @@ obstruction layers, the ports and the arc types are those of release 1.1. Six va
 the SS func model moved by more than 0.5 ps, the largest the setup of ``scan_in[3]``
 (+3.84 ps), and no port's capacitance moved by more than 0.02 fF.
 
+.. table:: Moves of the SS ``func`` model, the change against release 1.1
+
+   ===========================  ===================  ======================
+   arc                          port                 release 1.1 to change
+   ===========================  ===================  ======================
+   input setup, rise            ``scan_in[3]``       94.98 to 98.83 ps
+   input setup, fall            ``scan_in[3]``       122.62 to 125.85 ps
+   input hold, rise             ``scan_in[3]``       -47.92 to -51.61 ps
+   input hold, fall             ``scan_in[3]``       -61.77 to -64.63 ps
+   input hold, fall             ``s_pix_tuser[1]``   86.57 to 87.36 ps
+   input hold, rise             ``s_pix_tuser[0]``   57.56 to 58.11 ps
+   ===========================  ===================  ======================
+
+Chain 3 takes one of the four new flip-flops, which moves the ``scan_in[3]`` arcs.
+Every other value moved by less than 0.5 ps and the clock tree paths by 0.03 ps, and
+no input gained or lost a hold delay cell.
+
 Sign-off
 --------
 

@@ -132,6 +132,11 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    6714153  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 9 passed, 0 failed in 19 min 32 s
    6714153  8          ``mctf_eco1`` ``--release``     sign-off   +21.6     0         +5.3   0       --          trial on the integration build; SIGNOFF PASS, 30 passed, about 32 min
    93bd10b  8          CI rehearsal, ``.ci/run``       ci         --        --        --     --      --          empty HOME; test: 9 passed, 0 failed in 17 min 51 s
+   5b80e14  8          ``--only design,bench``         sign-off   --        --        --     --      --          RTL of bd72586: flush_twice fails; ``flush-second-reset.rst``
+   b8c8230  8          bench, 12 runs                  bench      --        --        --     --      --          fix of 408010e merged: every run passes, 3 of 3 reset pairs
+   46416fc  8          ``make gplace QUICK_PLACE=1``   gplace     --        --        --     --      --          tready pins moved; check passes; ``tready-pins.rst``
+   46416fc  8          ``make ci-flow``, ``--early``   sign-off   --        --        --     --      --          check self-test passes; early fails lock (old limits)
+   689749b  8          CI checks (``--only``)          sign-off   --        --        --     --      --          lock, design, bench 15 of 15, coverage, mutants pass
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -174,7 +179,11 @@ Records:
   netlist.
 * ``eco1-chroma-bypass.rst``: the chroma bypass edit with spare cells on the release 1.1
   database, the route of the changed nets, timing against release 1.1, and the sign-off
-  checks and own steps run on the ECO database.
+  checks and own steps run on the ECO database, which was not released.
 * ``spare-rule.rst``: the own scripts' spares decided by their connections, with the
   release 1.1 figures unchanged, the self-tests on a used spare, and a copy of the 1.1
   database with one spare used.
+* ``flush-second-reset.rst``: the flush beat left offered after a second reset, the
+  history gate enable that fixed it, and the ``flush_twice`` bench run.
+* ``tready-pins.rst``: the pixel ``tready`` pins moved to their streams' edges, and the
+  floorplan and abstract checks that hold them there.
