@@ -163,14 +163,16 @@ reset B. From reset B ``m_hist_tready`` is low, so flush beat B waits. Each pair
 After each pair the run requires exactly one flush beat after each reset,
 ``m_hist_tvalid`` low for 2,000 cycles from the edge after flush beat B, and marker A
 taken within those cycles, before, at or after flush beat B as the pair intends. At
+the end of those cycles ``s_hist_tready`` must be low, since the block is idle. At
 the end every flush beat must have been answered by one marker that the block took,
 and the DMA model must hold no beat. ``s_hist_tready`` is low while the block is idle
 (Interface specification, Idle), so a later marker waits in the DMA model until the
 next tile starts. The tiles between the pairs and after the last pair are compared with
 the model as in every other run, and the run ends with
 ``bench: 3 of 3 reset pairs done``. On the RTL of commit bd72586 it stops at pair 1
-with the flush beat still offered after the DMA took it
-(``runs/flush-second-reset.rst``).
+with the flush beat still offered after the DMA took it. With only ``m_hist_tvalid``
+added to the history gate's enable, it stops at pair 1 on ``s_hist_tready`` high at
+idle (``runs/flush-second-reset.rst``).
 
 Chroma bypass runs
 ------------------

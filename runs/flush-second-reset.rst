@@ -52,7 +52,7 @@ lock,design,bench,coverage,mutants`` passed every check.
    ``flush_twice``                               FAIL, pair 1            PASS, 3 of 3 pairs
    flush beats in the 2,000 cycles after flush   1,998                   0
    beat B, pair 1
-   ``flush_twice`` at SAD_ELEMS = 24             FAIL, cycle 7524        not run
+   ``flush_twice`` at SAD_ELEMS = 24             FAIL, cycle 7524        PASS (689749b)
    other 11 runs                                 PASS                    PASS
    sign-off ``bench`` items                      14 of 15                15 of 15 (689749b)
    ``bench_out_px_per_kcycle``                   489                     489
@@ -63,7 +63,14 @@ lock,design,bench,coverage,mutants`` passed every check.
 
 The surviving mutants are the two of ``mutants-survivors.rst``.
 
-Not checked: the lost late marker was not shown failing on its own, because
-``flush_twice`` stops at pair 1 on bd72586. At SAD_ELEMS = 16 and 24 the fixed RTL was
-not run. The gate-level runs and the timing of the three new terms of
+The run also requires ``s_hist_tready`` low at the end of each pair's 2,000 idle
+cycles. On a copy of bd72586 with only ``m_hist_tvalid`` added to ``hist_gate_en`` (the
+first half of the fix), it stops there::
+
+   BENCH FAIL reset pair 1 (old marker before flush beat B): s_hist_tready is high 2000 cycles after flush beat B, with the block idle (cycle 9393)
+
+On the RTL of 689749b every run of ``design.json``, ``flush_twice`` included, passes at
+SAD_ELEMS = 8, 16 and 24 (``RATE_RUNS=all scripts/rate_check.sh 8 16 24``).
+
+Not checked: the gate-level runs and the timing of the three new terms of
 ``hist_gate_en`` wait for the layout of release 1.2 (``layout-1.2.rst``).

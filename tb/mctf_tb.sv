@@ -1064,6 +1064,9 @@ module mctf_tb;
     if (!placed)
       fail($sformatf("%s: the old marker was taken at cycle %0d and flush beat B at cycle %0d, not as the pair needs",
                      name, pair_marker_cycle, pair_flush_b_cycle));
+    if (s_hist_tready)
+      fail($sformatf("%s: s_hist_tready is high %0d cycles after flush beat B, with the block idle",
+                     name, PAIR_QUIET_CYCLES));
     $display("bench: %s: reset A at cycle %0d, flush A taken at %0d, reset B at %0d, old marker taken at %0d, flush B taken at %0d, then m_hist idle for %0d cycles",
              name, pair_reset_a_cycle, pair_flush_a_cycle, pair_reset_b_cycle, pair_marker_cycle, pair_flush_b_cycle,
              PAIR_QUIET_CYCLES);
