@@ -34,25 +34,6 @@ proc scan_loads {net} {
   return $loads
 }
 
-# Find the pin on a flip-flop's output net that leads to a scan_out port
-proc scan_exit {net port} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {([string match BUF* $master] || [string match HB* $master])
-        && $port in [scan_loads [[$inst findITerm Y] getNet]]} {
-      return $iterm
-    }
-  }
-  if {$port in [$net getBTerms]} {
-    return $port
-  }
-  error "scan order: no path from [$net getName] to [$port getName]"
-}
-
 # Clock arrival of a flip-flop at the fast and slow corners
 proc scan_arrival {inst} {
   set pin [get_pins [$inst getName]/CLK]
@@ -83,8 +64,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend flops $inst
     set net [[$inst findITerm QN] getNet]
   }
-  set exit [scan_exit $net $exit_port]
-  lappend chains [list $chain $head $exit $flops]
+  lappend chains [list $chain $head $exit_port $flops]
 }
 
 # Require every scan flip-flop but the spares on a chain
@@ -183,7 +163,7 @@ foreach entry $chains {
   lappend ordered $last
   incr hops [expr {[llength $keyed] + 1}]
 
-  # Connect the head net, each QN to the next SI, and the last QN to the exit pin
+  # Connect the head net, each QN to the next SI, and the last QN to the gate
   set previous [$block findNet $head]
   puts $report "chain $chain scan_in\[$chain\] [llength $ordered] flip-flops"
   foreach inst $ordered {
@@ -205,6 +185,7 @@ foreach entry $chains {
   lassign [[lindex $ordered end] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  # Move the port itself, since a buffer on the way to it may also drive functional loads
   $exit disconnect
   $exit connect $gated
   puts $report "chain $chain scan_out\[$chain\] through [$gate getName]"
