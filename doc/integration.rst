@@ -73,15 +73,15 @@ latency inside their arcs.
    ======  ===================  ==========  ==========
    corner  insertion delay      mean        skew
    ======  ===================  ==========  ==========
-   SS      253.4 to 325.3 ps    285.8 ps    71.9 ps
-   TT      203.5 to 262.7 ps    227.3 ps    59.3 ps
-   FF      178.5 to 231.5 ps    198.4 ps    53.1 ps
+   SS      253.0 to 316.8 ps    280.6 ps    63.9 ps
+   TT      201.7 to 255.7 ps    223.7 ps    54.0 ps
+   FF      176.6 to 226.8 ps    195.8 ps    50.2 ps
    ======  ===================  ==========  ==========
 
-The figures are from ``make measure`` in the ``make signoff`` run of release 1.1
-(``runs/release-1.1.rst``), the same as in its rebuild. Release 1.0.1 had a mean of
-287.1, 228.5 and 199.5 ps at SS, TT and FF, so a top balanced to 1.0.1 sees the 1.1
-block's registers 1.1 to 1.3 ps earlier on average. The macros' clock pins are among the sinks, and their timing
+The figures are from ``make measure`` in the ``make signoff`` run of the release 1.2
+layout (``runs/layout-1.2.rst``). Release 1.1 had a mean of 285.8, 227.3 and 198.4 ps at
+SS, TT and FF, so a top balanced to 1.1 sees the 1.2 block's registers 2.6 to 5.2 ps
+earlier on average. The macros' clock pins are among the sinks, and their timing
 view is typical only, so paths through them are estimates.
 
 ``rst_n`` is synchronous to ``clk`` and comes from the chip's reset controller with an
@@ -154,46 +154,37 @@ join the M9 straps between the rails. Feed every M9 strap from the chip's grid.
    ==============================================  ===================  ========
    figure                                          value                limit
    ==============================================  ===================  ========
-   budget for the grid and supply                  48.52 mW             --
-   typical at full load, cells and macros          30.72 mW             --
-   standard cells, full load                       25.72 mW             --
-   standard cells at idle, share of full load      3.52 mW, 13.7%       15%
-   standard cells at half load, share              14.99 mW, 58.3%      60%
-   static drop, VDD                                5.02 mV, 0.80%       3%
-   static drop, VSS                                9.26 mV, 1.47%       3%
+   budget for the grid and supply                  48.7 mW              --
+   standard cells, full load                       25.86 mW             --
+   standard cells at idle, share of full load      3.53 mW, 13.6%       15%
+   standard cells at half load, share              15.05 mW, 58.2%      60%
+   static drop, VDD                                10.3 mV, 1.64%       3%
+   static drop, VSS                                7.33 mV, 1.16%       3%
    ==============================================  ===================  ========
 
-Budget the chip's grid and supply for 48.52 mW a block. This is sign-off's ``power``
-figure, the one at which its ``ir`` check judges the drop. It is the standard cells'
-25.44 mW, the macros' 5.08 mW from their Liberty, and on top of these the
-specification's allowance for the SRAMs, 3 mW for each 256 x 128 macro and 2 mW for
-each 256 x 64 macro at one access per cycle (18.0 mW for the seven). The macros are
-therefore counted twice, once by their activity and once at their full access rate,
-which keeps the figure on the safe side. It is timed at SS only. Dynamic power grows
-with the supply voltage, so expect more at TT and FF, which were not run.
+Budget the chip's grid and supply for 48.7 mW a block. This is sign-off's ``power``
+figure, the one at which its ``ir`` check judges the drop. It holds the standard cells,
+the macros from their Liberty, and on top of these the specification's allowance for
+the SRAMs, 3 mW for each 256 x 128 macro and 2 mW for each 256 x 64 macro at one access
+per cycle (18.0 mW for the seven). The macros are therefore counted twice, which keeps
+the figure on the safe side. It is timed at SS only. Dynamic power grows with the
+supply voltage, so expect more at TT and FF, which were not run.
 
-For the typical power of a loaded channel, use 30.72 mW: 25.72 mW of standard cells and
-5.00 mW of macros from their Liberty, from ``make power-shares`` on the bench's
-full-load run. The idle and half-load shares are of the same standard-cell figure.
-
-The two standard-cell figures differ by 0.28 mW (1.1%). Sign-off's ``power`` takes the
-activity of the whole workload run, 93.4 us from reset with the first tiles' ramp and
-the last tiles' drain, and its own extraction of the wires. ``make power-shares``
-takes the steady full-load window, cycles 5,986 to 103,287, after the pipeline has
-filled, and the flow's extraction (``final.spef``). The share of each cause was not
-measured separately.
-
-All figures are from the ``make signoff`` run of release 1.1, and equal those of its
-rebuild; release 1.0.1 gave a budget of 48.49 mW, 25.69 mW of standard cells at full
-load, idle 13.6%, half load 58.2% and a drop of 0.83% on VDD and 1.17% on VSS. The SRAM macros have a typical view
-only, so their power is an estimate. The drop is the block's own, with every M9 strap
-held at the supply, so the chip's grid adds its drop on top.
+The standard-cell figures are from ``make power-shares`` on the bench's full-load,
+half-load and idle runs, in the steady window after the pipeline has filled, with the
+flow's extraction (``final.spef``). The idle and half-load shares are of the full-load
+figure. All figures are from the ``make signoff`` run of the release 1.2 layout
+(``runs/layout-1.2.rst``); release 1.1 gave a budget of 48.52 mW, 25.72 mW of standard
+cells at full load, idle 13.7%, half load 58.3% and a drop of 0.80% on VDD and 1.47% on
+VSS. The SRAM macros have a typical view only, so their power is an estimate. The drop
+is the block's own, with every M9 strap held at the supply, so the chip's grid adds its
+drop on top.
 
 Test
 ----
 
 Every flip-flop but the spares (see Spare cells) is a scan flip-flop on one of 16
-chains, from ``scan_in[i]`` to ``scan_out[i]``. Eleven chains hold 1,450 flip-flops and five hold 1,449 (23,195 in
+chains, from ``scan_in[i]`` to ``scan_out[i]``. Fifteen chains hold 1,450 flip-flops and one holds 1,449 (23,199 in
 all). Shift runs at 100 MHz with ``scan_en`` high, and capture is timed as functional
 mode. The chains invert at every stage, because the scan flip-flop has only an
 inverted output, so a pattern comes out inverted when its chain length is odd.
@@ -216,7 +207,7 @@ delay is inside them.
    ======  =================  ================  =========================  =================  ================
 
 The figures are read from the models that ``make views`` wrote in the ``make signoff``
-run of release 1.1, the worst of rise and fall. Release 1.0.1's models gave 134.6, 53.4
+run of release 1.1, and were not read again from the release 1.2 models, the worst of rise and fall. Release 1.0.1's models gave 134.6, 53.4
 and 5.5 ps of ``scan_in`` setup, 67.3, 79.7 and 91.0 ps of hold and 540.0 to 726.5,
 398.0 to 541.5 and 321.5 to 439.6 ps from ``clk`` to ``scan_out`` at SS, TT and FF, and
 no ``scan_en`` arcs.
@@ -224,10 +215,9 @@ no ``scan_en`` arcs.
 ``scan_en`` is timed in the ``shift`` mode like the other inputs, from the block's pin
 to every ``SE`` pin of the flip-flops and clock gates, so the ``shift`` models carry its
 setup and hold arcs. The ``func`` models have none, because that mode holds it at 0. In
-release 1.1 the edge reaches the latest ``SE`` pin 612.7 ps after the block's pin at SS
-and the earliest 177.0 ps after it at FF, with 7.15 ns of setup slack at SS and 117.5
-ps of hold slack at FF against the 2,000 ps shift budget (``make scan-enable-arrival``,
-``runs/release-1.1.rst``). Time ``scan_en`` at the top with the ``shift`` models'
+the release 1.2 layout the edge reaches the latest ``SE`` pin 589.5 ps after the
+block's pin at SS, with 7.18 ns of setup slack at SS against the 2,000 ps shift budget
+(``make scan-enable-arrival``, sign-off ``slack``). Time ``scan_en`` at the top with the ``shift`` models'
 arcs.
 
 Spare cells
@@ -363,8 +353,8 @@ beat that the DMA offers then waits until the next tile starts or the next reset
 block sends exactly one flush beat after each reset. A DMA must therefore not depend on
 a beat, a late flush marker included, being taken while the block is idle.
 
-The moves of the timing models against release 1.1 are listed after the layout run in
-``runs/layout-1.2.rst``.
+The timing models of the release 1.2 layout were not compared with release 1.1's, whose
+views were not kept. Rerun the top-level timing with the 1.2 models.
 
 Changes from release 1.0.1
 --------------------------

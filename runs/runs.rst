@@ -137,6 +137,16 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    46416fc  8          ``make gplace QUICK_PLACE=1``   gplace     --        --        --     --      --          tready pins moved; check passes; ``tready-pins.rst``
    46416fc  8          ``make ci-flow``, ``--early``   sign-off   --        --        --     --      --          check self-test passes; early fails lock (old limits)
    689749b  8          CI checks (``--only``)          sign-off   --        --        --     --      --          lock, design, bench 15 of 15, coverage, mutants pass
+   689749b  8          ``make synth``                  synthesis  --        --        --     --      14,755      109,268 cells, 23,199 flip-flops; ``layout-1.2.rst``
+   689749b  8          ``make final views``            groute     +1.1      0         +7.9   --      25,461      no overflow; 57%
+   689749b  8          ``make final views``            route      --        --        --     0       --          five passes, 26 min
+   689749b  8          ``make final views``            final      +16.9     0         +5.9   0       25,483      ECO route of 209 nets, 0 markers
+   689749b  8          ``make signoff``                sign-off   --        --        --     --      --          SIGNOFF FAIL: equiv, rtl, gatesim (scan order); size open
+   689749b  8          ``--only equiv -D stage=``      sign-off   --        --        --     --      --          passes to tree, fails from cts on
+   9fcb977  8          ``make final views``            groute     +13.0     0         +7.8   --      25,437      equiv passes on groute.odb
+   9fcb977  8          ``make final views``            route      --        --        --     0       --          five passes, 36 min
+   9fcb977  8          ``make final views``            final      +17.7     0         +2.8   0       25,457      ECO route of 192 nets, 0 markers
+   9fcb977  8          ``make signoff``                sign-off   +17.7     --        +2.8   0       --          SIGNOFF FAIL: electrical (port_buffers); size open
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -187,3 +197,5 @@ Records:
   history gate enable that fixed it, and the ``flush_twice`` bench run.
 * ``tready-pins.rst``: the pixel ``tready`` pins moved to their streams' edges, and the
   floorplan and abstract checks that hold them there.
+* ``layout-1.2.rst``: the two layouts of release 1.2, the scan order fault that the
+  first one's ``equiv`` found, and the sign-off of the second.

@@ -1,0 +1,124 @@
+Layout of release 1.2
+=====================
+
+Release 1.2's layout is built from the RTL by the flow: chroma bypass (register 0x02
+bit 2), the history link fix of 408010e (``flush-second-reset.rst``) and the pixel
+``tready`` pins on their streams' edges (``tready-pins.rst``). Two builds were made in
+one clone with ``build/`` on its own disk, each stage at a fixed eight threads.
+
+First build (commit 689749b)
+----------------------------
+
+Every stage ran from synthesis to the views in 2 h 24 min (16:00 to 18:24 UTC).
+
+.. table::
+
+   =========  =============================================================  ========  ========
+   stage      result                                                         setup     hold
+   =========  =============================================================  ========  ========
+   synth      109,268 cells, 23,199 flip-flops, 14,755 um2                    --        --
+   gplace     55% utilization                                                -25.1     -13.9
+   place                                                                     +3.5      -14.0
+   cts        57%                                                            +0.0      +10.0
+   groute     no overflow on any layer (M2 55.1%, M3 45.0%, M4 47.4%)        +1.1      +7.9
+   route      5 passes, 28,437 / 2,275 / 1,047 / 7 / 0 markers, 26 min       --        --
+   eco        extracted wires, Vt swap and repair                            +17.0     +6.2
+   eco_route  209 nets, 4 passes, 1,750 / 88 / 77 / 0 markers, 32 min        --        --
+   final      no second ECO round needed                                     +16.9     +5.9
+   =========  =============================================================  ========  ========
+
+Setup and hold are the flow's stage reports in ps (SS, ``func``, ideal clocks before
+``cts``).
+
+``make signoff`` then ended::
+
+   SIGNOFF FAIL mctf (not signed off): 22 passed; failed: gatesim, equiv, rtl, power, ir, record; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``power-shares`` failing among the own steps (2 of 8 failed). ``equiv`` and
+``rtl`` found the same 16 registers whose next state differs from synthesis, among
+them ``u_motion.u_band0.u_fine.head[6]`` and ``u_hist_rx.buffer[141]``, and every
+``gatesim`` run on the final netlist failed at cycle 1568::
+
+   BENCH FAIL request matches none of the next 8 expected, segment 0: got W1 parity 0 tile 0 of 8x2 | L1 luma (5, 5) 18x18 tlast 1, first expected (req.hex entry 1) W1 parity 0 tile 0 of 8x2 | L1 luma (-1, -1) 18x18 (cycle 1568)
+
+``power``, ``ir`` and ``power-shares`` failed on the same workload run, and ``record``
+because ``power_mw`` was not measured. The synthesized netlist passed ``gatesim``.
+
+Cause. ``signoff run --only equiv -D stage=STAGE`` passed on ``gplace``, ``place`` and
+``tree`` (the tree before its repair), and failed from ``cts`` on. A trace of the
+register cones from ``tree.odb`` to ``cts.odb`` found NAND2 ``_118824_`` reading
+``scan_out_gate_3`` where it had read ``cur0_y_rd[6]``, the new last flip-flop of chain
+3. ``flow/scan_order.tcl`` had moved the input of the buffer that led to
+``scan_out[3]`` onto the gated net, and that buffer also drove functional loads, which
+then saw 0 while ``scan_en`` is low. The five pin swaps of the tree stage's repair were
+all between equivalent pins and changed nothing. ``scan-flush`` and ``xcheck`` passed on
+this netlist, since shift mode and the control outputs do not see the fault.
+
+Fix (9fcb977). The gate's output takes the ``scan_out`` port's terminal itself, and
+buffers that then drive nothing are removed. On the rebuilt ``groute.odb``, ``signoff
+run --only equiv -D stage=groute`` passed 6 of 6.
+
+Second build (commit 9fcb977)
+-----------------------------
+
+The same clone took the fix, and the flow kept synthesis, floorplan, global placement
+and placement by their fingerprints and ran again from ``cts``. A second make started
+by mistake in the same build folder ran ``cts`` and ``groute`` at the same time; both
+were stopped during the detailed route, the global route's database passed ``equiv``
+(above), and the route and every later stage ran again from one make (19:38 to
+21:13 UTC).
+
+.. table::
+
+   =========  =============================================================  ========  ========
+   stage      result                                                         setup     hold
+   =========  =============================================================  ========  ========
+   cts        57%                                                            +0.0      +10.0
+   groute     no overflow                                                    +13.0     +7.8
+   route      5 passes, 28,836 / 2,325 / 1,130 / 11 / 0 markers, 36 min      --        --
+   eco        extracted wires, Vt swap and repair                            +17.1     +6.1
+   eco_route  192 nets, 4 passes, 1,555 / 115 / 58 / 0 markers, 20 min       --        --
+   final      no second ECO round needed                                     +17.7     +2.8
+   =========  =============================================================  ========  ========
+
+``make signoff`` (21:13 to 21:47 UTC) ended::
+
+   SIGNOFF FAIL mctf (not signed off): 27 passed; failed: electrical; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with all seven own steps passing. ``equiv``, ``rtl`` and ``gatesim`` (24 of 24) pass,
+so the scan order fix holds. ``record`` passed 18 of 18. The new failure is one item of
+``electrical``::
+
+   fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+
+Each ``scan_out`` port now hangs on its chain-end AND gate, and no later stage puts a
+buffer between them. The next layout needs a port buffer after each gate in
+``flow/scan_order.tcl``; it has not been built. The item stands in ``signoff/pending``,
+added after this run, so the run's verdict reads FAIL and not OPEN.
+
+.. table::
+
+   ===================================  ==========================  ==========================
+   figure                               release 1.1 (3b52f3e)       release 1.2 (9fcb977)
+   ===================================  ==========================  ==========================
+   setup, SS / TT / FF                  +21.6 / +157.8 / +214.7 ps  +17.7 / +147.6 / +205.7 ps
+   hold, FF                             +5.3 ps                     +2.8 ps
+   skew, SS / TT / FF                   71.9 / 59.3 / 53.1 ps       63.9 / 54.0 / 50.2 ps
+   insertion, SS                        253.4 to 325.3 ps           253.0 to 316.8 ps
+   port registers, SS                   33.4 ps                     35.8 ps
+   IR drop, VDD / VSS                   0.80% / 1.47%               1.64% / 1.16%
+   cells, full load (power-shares)      25.72 mW                    25.86 mW
+   idle, half load                      13.7%, 58.3%                13.6%, 58.2%
+   SLVT                                 1.86%                       1.75%
+   gating                               99.37%                      99.37%
+   utilization, routed                  56.7%                       56.9%
+   ``scan_en`` latest ``SE`` pin, SS    612.7 ps                    589.5 ps
+   ===================================  ==========================  ==========================
+
+The figures moved with the new placement and tree, since the RTL, the pins and the
+scan order changed. Hold at FF is thinner, on a shift path inside the coarse search
+array. The views were written (``make views``) and ``make views-check`` passed, but
+they were not compared with release 1.1's, whose views were not kept on this machine.
+
+Not run: ``make views-check-selftest`` on these views (a run on the first build's views
+was stopped), ``make compare-views``, a second DRC draw, and ``signoff run --release``.
