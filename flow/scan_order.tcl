@@ -105,6 +105,7 @@ puts [format "scan order: %d flip-flops, mean clock arrival %.1f ps fast, %.1f p
 
 # Order each chain and stitch it again
 set scan_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$primary_flavour]
+set scan_port_buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach iterm [$scan_enable getITerms] {
   if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -185,10 +186,22 @@ foreach entry $chains {
   lassign [[lindex $ordered end] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  # Move the port itself, since a buffer on the way to it may also drive functional loads
+  # Move the port itself, since a buffer on the way to it may also drive functional loads,
+  # and give it a port buffer of its own beside the pin, as buffer_ports gives every other
+  # output: the gate drives the buffer and the buffer alone drives the port
+  set port_buffer [odb::dbInst_create $block $scan_port_buffer_master scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  [$port_buffer findITerm A] connect $gated
+  [$port_buffer findITerm Y] connect $port_net
+  set pin_box [$exit getBBox]
+  set core [$block getCoreArea]
+  set buffer_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set buffer_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $port_buffer setLocation $buffer_x $buffer_y
+  $port_buffer setPlacementStatus PLACED
   $exit disconnect
-  $exit connect $gated
-  puts $report "chain $chain scan_out\[$chain\] through [$gate getName]"
+  $exit connect $port_net
+  puts $report "chain $chain scan_out\[$chain\] through [$gate getName] and [$port_buffer getName]"
 }
 close $report
 
@@ -212,4 +225,4 @@ while {$changed} {
     }
   }
 }
-puts "scan order: $scan_chains chains stitched again with $hops hops between leaves, ends gated by [$scan_enable getName], $removed idle buffers removed, order in $build_dir/scan_chains.txt"
+puts "scan order: $scan_chains chains stitched again with $hops hops between leaves, ends gated by [$scan_enable getName] and buffered at the ports, $removed idle buffers removed, order in $build_dir/scan_chains.txt"
