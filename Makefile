@@ -31,7 +31,7 @@ SDC := constraints/mctf_func.sdc constraints/mctf_shift.sdc
 .PHONY: all synth floorplan gplace place cts groute route eco eco_route eco_route2 final views picture signoff early ci-flow \
   scan-enable-arrival scan-enable-arrival-selftest paths \
   ci-checks model-test rate formal formal-selftest test check-floorplan check-floorplan-selftest check-floorplan-final views-check \
-  views-check-selftest compare-views compare-views-selftest clean FORCE
+  views-check-selftest compare-views compare-views-selftest scan-port-figures clean FORCE
 all: final views
 
 # Liberty copies, unpacked once
@@ -288,6 +288,10 @@ picture: $(B)/final.odb $(B)/lib/.unpacked scripts/layout_picture.tcl
 	@mkdir -p doc runs
 	STAGE=final PICTURE_KIND=units PICTURE=doc/layout.png $(GUI) scripts/layout_picture.tcl 2>&1 | tee $(B)/picture_units.log
 	STAGE=final PICTURE_KIND=clock PICTURE=runs/clock-nets.png $(GUI) scripts/layout_picture.tcl 2>&1 | tee $(B)/picture_clock.log
+
+# Scan port figures of the shift models, for the Integration notes (Test)
+scan-port-figures: $(FINAL_DIR)/views/.done
+	python3 scripts/scan_port_figures.py --views $(FINAL_DIR)/views 2>&1 | tee $(FINAL_DIR)/scan_port_figures.log
 
 # Floorplan and scan checks
 check-floorplan: $(B)/floorplan.odb $(B)/gplace.odb

@@ -73,15 +73,15 @@ latency inside their arcs.
    ======  ===================  ==========  ==========
    corner  insertion delay      mean        skew
    ======  ===================  ==========  ==========
-   SS      253.0 to 316.8 ps    280.6 ps    63.9 ps
-   TT      201.7 to 255.7 ps    223.7 ps    54.0 ps
-   FF      176.6 to 226.8 ps    195.8 ps    50.2 ps
+   SS      253.6 to 316.7 ps    280.6 ps    63.0 ps
+   TT      202.3 to 256.0 ps    223.8 ps    53.7 ps
+   FF      176.5 to 227.1 ps    195.9 ps    50.6 ps
    ======  ===================  ==========  ==========
 
-The figures are from ``make measure`` in the ``make signoff`` run of the release 1.2
-layout (``runs/layout-1.2.rst``). Release 1.1 had a mean of 285.8, 227.3 and 198.4 ps at
-SS, TT and FF, so a top balanced to 1.1 sees the 1.2 block's registers 2.6 to 5.2 ps
-earlier on average. The macros' clock pins are among the sinks, and their timing
+The figures are from ``make measure`` in the first ``make signoff`` run of the release
+1.2 layout, built at commit 06ca1a5 (``runs/layout-1.2.rst``, Third build). Release 1.1
+had a mean of 285.8, 227.3 and 198.4 ps at SS, TT and FF, so a top balanced to 1.1 sees
+the 1.2 block's registers 2.5 to 5.2 ps earlier on average. The macros' clock pins are among the sinks, and their timing
 view is typical only, so paths through them are estimates.
 
 ``rst_n`` is synchronous to ``clk`` and comes from the chip's reset controller with an
@@ -156,7 +156,7 @@ join the M9 straps between the rails. Feed every M9 strap from the chip's grid.
    ==============================================  ===================  ========
    budget for the grid and supply                  48.7 mW              --
    standard cells, full load                       25.86 mW             --
-   standard cells at idle, share of full load      3.53 mW, 13.6%       15%
+   standard cells at idle, share of full load      3.53 mW, 13.7%       15%
    standard cells at half load, share              15.05 mW, 58.2%      60%
    static drop, VDD                                10.3 mV, 1.64%       3%
    static drop, VSS                                7.33 mV, 1.16%       3%
@@ -173,8 +173,8 @@ supply voltage, so expect more at TT and FF, which were not run.
 The standard-cell figures are from ``make power-shares`` on the bench's full-load,
 half-load and idle runs, in the steady window after the pipeline has filled, with the
 flow's extraction (``final.spef``). The idle and half-load shares are of the full-load
-figure. All figures are from the ``make signoff`` run of the release 1.2 layout
-(``runs/layout-1.2.rst``); release 1.1 gave a budget of 48.52 mW, 25.72 mW of standard
+figure. All figures are from the first ``make signoff`` run of the release 1.2 layout,
+built at commit 06ca1a5 (``runs/layout-1.2.rst``, Third build); release 1.1 gave a budget of 48.52 mW, 25.72 mW of standard
 cells at full load, idle 13.7%, half load 58.3% and a drop of 0.80% on VDD and 1.47% on
 VSS. The SRAM macros have a typical view only, so their power is an estimate. The drop
 is the block's own, with every M9 strap held at the supply, so the chip's grid adds its
@@ -188,7 +188,9 @@ chains, from ``scan_in[i]`` to ``scan_out[i]``. Fifteen chains hold 1,450 flip-f
 all). Shift runs at 100 MHz with ``scan_en`` high, and capture is timed as functional
 mode. The chains invert at every stage, because the scan flip-flop has only an
 inverted output, so a pattern comes out inverted when its chain length is odd.
-``scan_out`` is 0 while ``scan_en`` is low. Hold ``scan_en`` low in functional mode.
+``scan_out`` is 0 while ``scan_en`` is low: the last flip-flop of each chain feeds an
+AND gate with ``scan_en``, and a buffer beside the pin drives the port. Hold
+``scan_en`` low in functional mode.
 The macros ignore their enables while ``scan_en`` is high.
 
 Time the scan ports in shift with the ``shift`` timing models (``mctf_shift_*.lib``).
@@ -201,21 +203,26 @@ delay is inside them.
    ======  =================  ================  =========================  =================  ================
    corner  ``scan_in`` setup  ``scan_in`` hold  ``scan_out`` from ``clk``  ``scan_en`` setup  ``scan_en`` hold
    ======  =================  ================  =========================  =================  ================
-   SS      122.6 ps           69.3 ps           544.7 to 705.2 ps          525.4 ps           -66.3 ps
-   TT      44.8 ps            80.8 ps           400.7 to 527.9 ps          365.5 ps           -22.7 ps
-   FF      -1.8 ps            91.7 ps           322.8 to 433.6 ps          277.1 ps           8.7 ps
+   SS      104.6 ps           91.0 ps           433.8 to 519.6 ps          509.9 ps           -111.3 ps
+   TT      34.3 ps            84.3 ps           323.4 to 385.9 ps          360.5 ps           -54.2 ps
+   FF      -5.4 ps            93.9 ps           264.6 to 314.2 ps          284.2 ps           -12.9 ps
    ======  =================  ================  =========================  =================  ================
 
-The figures are read from the models that ``make views`` wrote in the ``make signoff``
-run of release 1.1, and were not read again from the release 1.2 models, the worst of rise and fall. Release 1.0.1's models gave 134.6, 53.4
-and 5.5 ps of ``scan_in`` setup, 67.3, 79.7 and 91.0 ps of hold and 540.0 to 726.5,
-398.0 to 541.5 and 321.5 to 439.6 ps from ``clk`` to ``scan_out`` at SS, TT and FF, and
-no ``scan_en`` arcs.
+The figures are read by ``scripts/scan_port_figures.py`` from the ``shift`` models that
+``make views`` wrote for the release 1.2 layout (commit 06ca1a5), the worse of rise and
+fall, with the clock-to-output interpolated at 5 fF. Release 1.1's models, read by hand
+and not by that script, gave 122.6, 44.8 and -1.8 ps of ``scan_in`` setup, 69.3, 80.8
+and 91.7 ps of hold, 544.7 to 705.2, 400.7 to 527.9 and 322.8 to 433.6 ps from ``clk``
+to ``scan_out``, and 525.4, 365.5 and 277.1 ps of ``scan_en`` setup and -66.3, -22.7
+and 8.7 ps of hold at SS, TT and FF. The 1.1 models are not on this machine, so the two
+readings were not compared with one method. Release 1.0.1's models gave 134.6, 53.4 and
+5.5 ps of ``scan_in`` setup, 67.3, 79.7 and 91.0 ps of hold and 540.0 to 726.5, 398.0
+to 541.5 and 321.5 to 439.6 ps from ``clk`` to ``scan_out``, and no ``scan_en`` arcs.
 
 ``scan_en`` is timed in the ``shift`` mode like the other inputs, from the block's pin
 to every ``SE`` pin of the flip-flops and clock gates, so the ``shift`` models carry its
 setup and hold arcs. The ``func`` models have none, because that mode holds it at 0. In
-the release 1.2 layout the edge reaches the latest ``SE`` pin 589.5 ps after the
+the release 1.2 layout the edge reaches the latest ``SE`` pin 631.9 ps after the
 block's pin at SS, with 7.18 ns of setup slack at SS against the 2,000 ps shift budget
 (``make scan-enable-arrival``, sign-off ``slack``). Time ``scan_en`` at the top with the ``shift`` models'
 arcs.
@@ -327,7 +334,7 @@ Changes in release 1.2
 
 The layout of release 1.2 is rebuilt from the RTL by the flow, so it is not a
 metal-only change of release 1.1. The outline and every pin but two are those of
-release 1.1. Three things change for the chip.
+release 1.1. Four things change for the chip.
 
 Release 1.2 adds chroma bypass, bit 2 of configuration register 0x02 (Pixel input in
 the interface specification). It resets to 0, and a top that never writes it sees the
@@ -352,6 +359,12 @@ specification, Reset and Idle). ``s_hist_tready`` is low while the block is idle
 beat that the DMA offers then waits until the next tile starts or the next reset. The
 block sends exactly one flush beat after each reset. A DMA must therefore not depend on
 a beat, a late flush marker included, being taken while the block is idle.
+
+Each ``scan_out`` port is driven by a buffer of its own beside the pin, after the AND
+gate that holds it at 0 outside shift, and the chains are ordered anew by the clock
+tree. The ``shift`` models' scan port figures therefore change (Test): ``clk`` to
+``scan_out`` at SS reads 433.8 to 519.6 ps, where release 1.1's models read 544.7 to
+705.2 ps by hand. Retime the scan ports at the top with the 1.2 ``shift`` models.
 
 The timing models of the release 1.2 layout were not compared with release 1.1's, whose
 views were not kept. Rerun the top-level timing with the 1.2 models.
