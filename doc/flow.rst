@@ -525,6 +525,13 @@ chain are those nearest the mean arrival, since the scan ports are timed from it
 the balanced tree of commit 76bd939 this took the scan inputs with less than 10 ps of
 hold slack from 7,673 to 616, and all hold violators from 5,695 to 1,995.
 
+The last flip-flop of each chain then feeds an ``AND2x2`` with ``scan_en``
+(``scan_out_gate_N``), which holds ``scan_out`` at 0 outside shift, and that gate drives
+a ``BUFx2`` of its own beside the pin (``scan_out_buffer_N``), which alone drives the
+port. The script moves the port's terminal and never the input of an existing buffer,
+since a buffer on the old path can also drive functional loads (``runs/layout-1.2.rst``),
+and buffers left driving nothing are removed.
+
 The enable wires of the gates (now longer, to the root and to the copies) are then
 buffered, and timing is repaired at the slow and fast corners, setup first and then
 hold with a 10 ps margin. Hold repair may use the kit's hold buffers (``HB*``). In the
@@ -587,7 +594,9 @@ session of its own and writes only the SPEF, because extraction rewrites the wir
 that it reads and drops the detailed router's patches. ``eco.tcl`` then reads
 ``route.odb`` untouched with that SPEF, moves cells with slack to RVT (see Threshold voltage), splits the
 slowest clock leaves, and repairs slew, setup and hold at both corners with margins of
-10%, 5 ps and 6 ps. On the second layout, a clock gate copy driving 49 flip-flops of
+10%, 5 ps and 10 ps. The hold margin was 6 ps up to release 1.2's second layout, which
+ended at +2.8 ps at FF; with 10 ps the third ended at +1.9 ps, since the route of the
+changed nets also moved the wires of 607 kept nets (``runs/layout-1.2.rst``). On the second layout, a clock gate copy driving 49 flip-flops of
 ``u_coarse_expand`` gave 11 register clock pins a 62.6 ps edge at TT after the ECO
 route, against 60 ps; the same leaf read under 62 ps at SS on the detailed route's
 wires, so rerouting moved it by more than 7 ps. Every leaf whose worst register pin has

@@ -3,8 +3,9 @@ Layout of release 1.2
 
 Release 1.2's layout is built from the RTL by the flow: chroma bypass (register 0x02
 bit 2), the history link fix of 408010e (``flush-second-reset.rst``) and the pixel
-``tready`` pins on their streams' edges (``tready-pins.rst``). Two builds were made in
-one clone with ``build/`` on its own disk, each stage at a fixed eight threads.
+``tready`` pins on their streams' edges (``tready-pins.rst``). Three builds were made,
+each stage at a fixed eight threads: two in one clone with ``build/`` on its own disk,
+and the third from an empty ``build/`` in a new checkout.
 
 First build (commit 689749b)
 ----------------------------
@@ -122,3 +123,86 @@ they were not compared with release 1.1's, whose views were not kept on this mac
 
 Not run: ``make views-check-selftest`` on these views (a run on the first build's views
 was stopped), ``make compare-views``, a second DRC draw, and ``signoff run --release``.
+
+Third build (commit 06ca1a5)
+----------------------------
+
+Commit e79556a puts a port buffer after each chain-end gate: ``flow/scan_order.tcl``
+creates ``scan_out_buffer_N`` (the flow's buffer cell, BUFx2) beside the ``scan_out[N]``
+pin, the gate drives the buffer, and the buffer alone drives the port. Commit 06ca1a5
+raises the ECO stage's hold margin from 6 to 10 ps, since the second build ended at
++2.8 ps at FF. The build started from an empty ``build/`` and ran every stage from
+synthesis to the views in one ``make signoff``, in 2 h 19 min (22:22 to 00:41 UTC).
+Synthesis, floorplan and placement ran while the two commits were written; neither
+commit changes an input of those stages.
+
+.. table::
+
+   =========  =============================================================  ========  ========
+   stage      result                                                         setup     hold
+   =========  =============================================================  ========  ========
+   synth      109,268 cells, 23,199 flip-flops, 14,755 um2                    --        --
+   gplace     55% utilization                                                -25.1     -13.9
+   place                                                                     +3.5      -14.0
+   cts        57%; 16 chains, ends gated and buffered                        +0.0      +10.0
+   groute     no overflow on any layer (M2 55.2%, M3 45.0%, M4 47.4%)        +8.8      +7.8
+   route      6 passes, 29,092 / 2,529 / 1,151 / 12 / 4 / 0 markers, 38 min  --        --
+   eco        extracted wires, Vt swap and repair                            +19.3     +10.0
+   eco_route  225 nets, 4 passes, 1,423 / 63 / 25 / 0 markers, 24 min        --        --
+   final      no second ECO round needed                                     +19.3     +1.9
+   =========  =============================================================  ========  ========
+
+A script run on ``cts.odb`` and ``final.odb`` (not committed) read all 316 output ports
+driven by a buffer that drives nothing else, each ``scan_out[N]`` by
+``scan_out_buffer_N``. The ECO stage's Vt swap made them BUFx2 RVT. The hold margin did
+not carry through: the ECO stage ended at +10.0 ps, and the ECO route changed the wires
+of 607 nets that it kept, so the final database is at +1.9 ps at FF, on a shift path in
+the coarse search (``u_motion.u_coarse.span1[40]`` to ``span1[58]``, ``SI``). The ECO
+route left no marker, so the flow ran no second round.
+
+``make signoff`` (views at 00:41, verdict at 01:15 UTC) ended::
+
+   SIGNOFF FAIL mctf (not signed off): 27 passed; failed: electrical; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with all seven own steps passing. ``electrical`` item ``port_buffers`` passed ("0 ports
+meet logic with no buffer or pad between"), and the item that failed was
+``pending/port_buffers``: "nothing fails under the pending row
+mctf:electrical:port_buffers: remove the row". The row was removed (commit 6a2fef3), and
+``make signoff`` ran again on the same build, every stage up to date, and ended::
+
+   SIGNOFF OPEN mctf (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 38 min (01:16 to 01:54 UTC), with the same seven own steps passing and the same
+figures line as the first run. Each check gave the same items as in the first run, but
+for the removed pending item.
+
+.. table::
+
+   ===================================  ==========================  ==========================  ==========================
+   figure                               release 1.1 (3b52f3e)       second build (9fcb977)      third build (06ca1a5)
+   ===================================  ==========================  ==========================  ==========================
+   setup, SS / TT / FF                  +21.6 / +157.8 / +214.7 ps  +17.7 / +147.6 / +205.7 ps  +19.3 / +143.2 / +203.1 ps
+   hold, SS / TT / FF                   +26.1 / +14.0 / +5.3 ps     +27.9 / +16.3 / +2.8 ps     +28.4 / +16.3 / +1.9 ps
+   skew, SS / TT / FF                   71.9 / 59.3 / 53.1 ps       63.9 / 54.0 / 50.2 ps       63.0 / 53.7 / 50.6 ps
+   insertion, SS                        253.4 to 325.3 ps           253.0 to 316.8 ps           253.6 to 316.7 ps
+   port registers, SS                   33.4 ps                     35.8 ps                     33.6 ps
+   IR drop, VDD / VSS                   0.80% / 1.47%               1.64% / 1.16%               1.64% / 1.16%
+   cells, full load (power-shares)      25.72 mW                    25.86 mW                    25.86 mW
+   idle, half load                      13.7%, 58.3%                13.6%, 58.2%                13.7%, 58.2%
+   sign-off power                       48.52 mW                    48.7 mW                     48.69 mW
+   SLVT                                 1.86%                       1.75%                       1.74%
+   gating                               99.37%                      99.37%                      99.37%
+   utilization, routed                  56.7%                       56.9%                       56.9%
+   ``scan_en`` latest ``SE`` pin, SS    612.7 ps                    589.5 ps                    631.9 ps
+   ===================================  ==========================  ==========================  ==========================
+
+The third build's figures are from the first ``make signoff`` run on it, whose report
+and own steps were kept. The shift models' scan port figures, read by ``make
+scan-port-figures`` (``scripts/scan_port_figures.py``) from this build's views, are in
+the Integration notes (Test); at SS, ``clk`` to ``scan_out`` reads 433.8 to 519.6 ps at
+5 fF. On a copy of the three ``shift`` models in which the clock arc of
+``scan_out[7]`` in the TT model was given ``scan_en`` as its related pin, the script
+stopped with "scan ports: FAIL scan_out[7] has no clock-to-output arc" and exit status 1.
+
+Not run on this build: ``make compare-views`` (neither release 1.1's nor the second
+build's views were kept), a second DRC draw, and ``signoff run --release``.

@@ -147,6 +147,11 @@ of the flow writes them (``build/flow/STAGE.rpt``).
    9fcb977  8          ``make final views``            route      --        --        --     0       --          five passes, 36 min
    9fcb977  8          ``make final views``            final      +17.7     0         +2.8   0       25,457      ECO route of 192 nets, 0 markers
    9fcb977  8          ``make signoff``                sign-off   +17.7     --        +2.8   0       --          SIGNOFF FAIL: electrical (port_buffers); size open
+   06ca1a5  8          ``make signoff``, empty build   groute     +8.8      0         +7.8   --      25,439      port buffers on scan_out; no overflow
+   06ca1a5  8          ``make signoff``, empty build   route      --        --        --     0       --          six passes, 38 min
+   06ca1a5  8          ``make signoff``, empty build   final      +19.3     0         +1.9   0       25,459      ECO route of 225 nets, 0 markers; ECO hold margin 10 ps
+   06ca1a5  8          ``make signoff``                sign-off   +19.3     --        +1.9   0       --          SIGNOFF FAIL: pending/port_buffers (row left, item passes); size open
+   6a2fef3  8          ``make signoff``, same build    sign-off   +19.3     --        +1.9   0       --          SIGNOFF OPEN: 28 passed; size open
    =======  =========  ==============================  =========  ========  ========  =====  ======  ==========  ============================================================
 
 From the clock tree on, slacks are with propagated clocks at SS for setup and FF for
@@ -197,5 +202,6 @@ Records:
   history gate enable that fixed it, and the ``flush_twice`` bench run.
 * ``tready-pins.rst``: the pixel ``tready`` pins moved to their streams' edges, and the
   floorplan and abstract checks that hold them there.
-* ``layout-1.2.rst``: the two layouts of release 1.2, the scan order fault that the
-  first one's ``equiv`` found, and the sign-off of the second.
+* ``layout-1.2.rst``: the three layouts of release 1.2, the scan order fault that the
+  first one's ``equiv`` found, the unbuffered ``scan_out`` ports of the second, and the
+  sign-off of the third.

@@ -11,7 +11,7 @@ two 256-bit links. The block is a flat ASAP7 macro with seven SRAMs, one clock a
 
 ![Routed die, cells by unit](doc/layout.png)
 
-The picture shows the routed die of the release 1.2 layout (commit 9fcb977), drawn by
+The picture shows the routed die of the release 1.2 layout (commit 06ca1a5), drawn by
 `scripts/layout_picture.tcl` (`make picture`) from that build. Standard cells are
 coloured by unit: analysis green, motion yellow, interpolator cyan, synthesis magenta,
 blend red, and the ports, scheduler and history links blue. The seven SRAM macros stand
@@ -22,49 +22,53 @@ scan are on the south. The clock nets are drawn in `runs/clock-nets.png`.
 The block is **not signed off**. The requirement is about 50,000 cells plus seven
 SRAMs, and the design synthesizes 109,268 cells (101,380 without buffers and ties), so
 sign-off's `size` check fails. The miss stands in `signoff/pending` with its cause
-(Specification, Size), and the block is not signed off while that row stands.
+(Specification, Size), and the block is not signed off while that row stands. Every
+other sign-off check and all seven own steps pass on the present layout.
 
 The present layout is release 1.2's. Chroma bypass (register 0x02 bit 2) is in the RTL,
 the history link sends exactly one flush beat after each reset and is not ready while
 the block is idle, and each pixel `tready` pin is on its own stream's edge, which
 changes two pins of the LEF abstract (Integration notes, Changes in release 1.2).
-`make signoff` of commit 9fcb977 ended `SIGNOFF FAIL mctf (not signed off): 27 passed; failed: electrical; open: size`, with all seven own steps passing. The failing item, `port_buffers`, was added to `signoff/pending` after that run
+The layout was built from an empty `build/` at commit 06ca1a5, which gives each
+`scan_out` port a buffer of its own. `make signoff` at commit 6a2fef3 on that build
+ended `SIGNOFF OPEN mctf (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, levels, faults`, with all seven own steps passing
 (`runs/layout-1.2.rst`). Release 1.2 is not tagged, since it is not signed off.
 Release 1.1, commit 3b52f3e, tagged `v1.1` (`runs/release-1.1.rst`), is the last
 release. It signed off against the limits of its time, which planned 100,000 cells.
 
-Figures in this README come from the `make signoff` run of commit 9fcb977, and for release
-1.1 from its release run, unless a row names another run.
+Figures in this README come from the `make signoff` runs on the layout of commit
+06ca1a5 (`runs/layout-1.2.rst`, Third build), and for release 1.1 from its release run,
+unless a row names another run.
 
-| target | required | release 1.2 layout (commit 9fcb977) | release 1.1 (commit 3b52f3e) | run |
+| target | required | release 1.2 layout (commit 06ca1a5) | release 1.1 (commit 3b52f3e) | run |
 |---|---|---|---|---|
-| rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (`RATE_RUNS=all scripts/rate_check.sh 8 16 24` on the RTL of 689749b, which 9fcb977 keeps) | 489 at SAD_ELEMS = 8 | sign-off `goals`; `scripts/rate_check.sh` |
+| rate, output pixels per 1,000 cycles | at least 400 | 489 at SAD_ELEMS = 8; 475 at 16 and 459 at 24 (`RATE_RUNS=all scripts/rate_check.sh 8 16 24` on the RTL of 689749b, which 06ca1a5 keeps) | 489 at SAD_ELEMS = 8 | sign-off `goals`; `scripts/rate_check.sh` |
 | bench against the model | every run passes | 12 of 12 runs: the eight of 1.1, `chroma_switch`, `chroma_ignored`, `chroma_reset` and `flush_twice` | 8 of 8 runs; the coarse-search bound of 504 cycles holds (`make bench-selftest` fails a slowed copy) | sign-off `bench` |
 | coverage, lines and branches | 90% | 99.4% of lines, 98.6% of branches | 99.4% of lines, 98.6% of branches | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20; survivors 18 and 110 | 29 of 30 and 19 of 20; survivors 18 and 110 | sign-off `mutants` |
 | cells | about 50,000 plus seven SRAMs | **missed**: 109,268 synthesized cells, 23,199 flip-flops; 101,380 without buffers and ties, against at most 75,000 (1.5 times the planned 50,000) | **missed**: 108,448 mapped cells; 113,431 placed, 1,524 of them spare cells | sign-off `size` |
 | outline | near 2:1, die 46,200 to 47,300 um2 | the same die and core; 633 pins at their 1.1 rectangles, `s_pix_tready` and `m_pix_tready` moved to their streams' edges | the same die and core, and every pin at its rectangle in the pin map; LEF `SIZE`, pins and obstructions equal to 1.0.1's | sign-off `goals`, `views/mctf.lef` |
 | utilization | 54% at floorplan | 54.0% at floorplan, 56.9% routed | 54.0% at floorplan (54.4% with the spares), 56.7% routed | `make measure` |
-| setup, every mode and corner | met | +17.7 ps (SS, `func`), TT +147.6 ps, FF +205.7 ps; `shift` at SS +7,181 ps, from `scan_en` | +21.6 ps (SS, `func`), TT +157.8 ps, FF +214.7 ps; `shift` at SS +7,150 ps, from `scan_en` | sign-off `slack` |
-| hold, every mode and corner | met | +2.8 ps (FF), SS +27.9 ps, TT +16.3 ps | +5.3 ps (FF), SS +26.1 ps, TT +14.0 ps | sign-off `slack` |
-| slew, capacitance | Liberty's and the SDC's limits | met: worst 296.1 ps of 320 ps, 13.59 fF of 23.04 fF | met: worst 290.6 ps of 320 ps, 16.40 fF of 23.04 fF | sign-off `electrical` |
+| setup, every mode and corner | met | +19.3 ps (SS, `func`), TT +143.2 ps, FF +203.1 ps; `shift` at SS +7,175 ps, from `scan_en` | +21.6 ps (SS, `func`), TT +157.8 ps, FF +214.7 ps; `shift` at SS +7,150 ps, from `scan_en` | sign-off `slack` |
+| hold, every mode and corner | met | +1.9 ps (FF), SS +28.4 ps, TT +16.3 ps | +5.3 ps (FF), SS +26.1 ps, TT +14.0 ps | sign-off `slack` |
+| slew, capacitance | Liberty's and the SDC's limits | met: worst 287.6 ps of 320 ps, 13.48 fF of 23.04 fF | met: worst 290.6 ps of 320 ps, 16.40 fF of 23.04 fF | sign-off `electrical` |
 | port budgets | 355 ps pixel, 445 ps history links | met in both modes | met in both modes | sign-off `sdc`, `slack`, `clocks` |
-| insertion delay over all sinks | at most 350 ps | SS 253.0 to 316.8 ps, TT 201.7 to 255.7 ps, FF 176.6 to 226.8 ps | SS 253.4 to 325.3 ps, TT 203.5 to 262.7 ps, FF 178.5 to 231.5 ps | `make measure` |
-| skew over all sinks | at most 80 ps | SS 63.9 ps, TT 54.0 ps, FF 50.2 ps | SS 71.9 ps, TT 59.3 ps, FF 53.1 ps (the first build of the flow, 8a7c14e: 65.3 ps at SS) | `make measure` |
-| clock-pin slew | at most 60 ps | 52.2 ps at TT, 0 of 23,199 pins over | 50.8 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
-| port registers near the mean arrival | within 44.5 ps | 35.8 ps at SS, 31.4 ps at TT, 28.7 ps at FF | 33.4 ps at SS, 25.6 ps at TT, 20.4 ps at FF | sign-off `clocks` |
+| insertion delay over all sinks | at most 350 ps | SS 253.6 to 316.7 ps, TT 202.3 to 256.0 ps, FF 176.5 to 227.1 ps | SS 253.4 to 325.3 ps, TT 203.5 to 262.7 ps, FF 178.5 to 231.5 ps | `make measure` |
+| skew over all sinks | at most 80 ps | SS 63.0 ps, TT 53.7 ps, FF 50.6 ps | SS 71.9 ps, TT 59.3 ps, FF 53.1 ps (the first build of the flow, 8a7c14e: 65.3 ps at SS) | `make measure` |
+| clock-pin slew | at most 60 ps | 52.3 ps at TT, 0 of 23,199 pins over | 50.8 ps at TT, 0 of 23,195 pins over | sign-off `clocks` |
+| port registers near the mean arrival | within 44.5 ps | 33.6 ps at SS, 30.2 ps at TT, 27.5 ps at FF | 33.4 ps at SS, 25.6 ps at TT, 20.4 ps at FF | sign-off `clocks` |
 | routing | no marker | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | sign-off `routing` |
 | DRC | no rule beyond a stock block's | 0 in 100 of 496 windows | 0 in 100 of 496 windows | sign-off `drc` |
 | LVS | clean | clean (7 of 7 items) | clean (7 of 7 items) | sign-off `lvs` |
 | static IR drop | 3% per rail | VDD 1.64% (10.3 mV), VSS 1.16% (7.33 mV) | VDD 0.80% (5.02 mV), VSS 1.47% (9.26 mV) | sign-off `ir` |
-| SLVT share | at most 35% of cells | 1.75% (1,990 of 113,930) | 1.86% (2,115 of 113,431) | `make measure` |
+| SLVT share | at most 35% of cells | 1.74% (1,982 of 113,967) | 1.86% (2,115 of 113,431) | `make measure` |
 | flip-flops behind clock gates | at least 92% | 99.37% (23,053 of 23,199); 98.83% with the spare flip-flops counted as ungated (23,053 of 23,327) | 99.37% (23,050 of 23,195); 98.83% with the 127 spare flip-flops | `make measure` |
-| power at full load, SS | reported | cells 25.86 mW; sign-off 48.7 mW | cells 25.72 mW; sign-off 48.52 mW | `make power-shares`; sign-off `power` |
-| idle power | at most 15% of full load | 13.6% (3.53 mW) | 13.7% (3.52 mW) | `make power-shares` |
+| power at full load, SS | reported | cells 25.86 mW; sign-off 48.69 mW | cells 25.72 mW; sign-off 48.52 mW | `make power-shares`; sign-off `power` |
+| idle power | at most 15% of full load | 13.7% (3.53 mW) | 13.7% (3.52 mW) | `make power-shares` |
 | half-load power | at most 60% of full load | 58.2% (15.05 mW) | 58.3% (14.99 mW) | `make power-shares` |
 | scan flush | every chain shifts | 16 chains, 23,199 flip-flops, 0 mismatches | 16 chains, 23,195 flip-flops, 0 mismatches; 127 spare flip-flops left out | `make scan-flush` |
-| control outputs after reset | never unknown | none unknown in 7,207 cycles, on the RTL and the netlist | none unknown in 7,204 cycles, on the RTL and the netlist | `make xcheck` |
-| netlist checks | pass | size **missed**; structure, equiv, rtl, crossings and gatesim (24 of 24) pass; `electrical` **fails** on `port_buffers` (16 `scan_out` ports meet a gate with no buffer) | size, structure, equiv, rtl, crossings and gatesim pass, with the spares | sign-off |
+| control outputs after reset | never unknown | none unknown in 7,204 cycles, on the RTL and the netlist | none unknown in 7,204 cycles, on the RTL and the netlist | `make xcheck` |
+| netlist checks | pass | size **missed**; structure, equiv, rtl, crossings, gatesim (24 of 24) and `electrical`, `port_buffers` among its items, pass | size, structure, equiv, rtl, crossings and gatesim pass, with the spares | sign-off |
 | hand-off views | LEF true to the GDS, every timed port with its arcs | pass (`make views-check`) | pass; 590 ports in each `func` model, 607 in each `shift` model (`scan_en` added) | `make views-check` |
 
 ## What is closed and what is open
@@ -86,33 +90,29 @@ flush beat after each reset and no `s_hist` beat taken while the history gate is
 (`runs/flush-second-reset.rst`, bench run `flush_twice`); the pixel `tready` pins on
 their streams' edges, held there by the floorplan and abstract checks
 (`runs/tready-pins.rst`); the scan order's chain-end gate no longer taking functional
-loads (`runs/layout-1.2.rst`).
+loads, and a port buffer of its own on each `scan_out` port (`runs/layout-1.2.rst`).
 
-Open, each in `signoff/pending`:
+Open, in `signoff/pending`:
 
 * `size`: 101,380 cells without buffers and ties against the planned 50,000 (the check
   allows 75,000), for `mctf` and for the chroma bypass ECO configuration
   (Specification, Size).
-* `electrical`, `port_buffers`: the 16 `scan_out` ports meet their chain-end AND gates
-  with no buffer between, since commit 9fcb977 moved the port's terminal onto the gate.
-  The next layout needs a port buffer after each gate in `flow/scan_order.tcl`; it has
-  not been built.
 
 Weaknesses, not misses:
 
-* Hold at FF has 2.8 ps of margin in this layout (5.3 ps in release 1.1), on a shift
-  path inside the coarse search array (`u_motion.u_coarse.u_array.chain[106]` to
-  `chain[103]`).
+* Hold at FF has 1.9 ps of margin in this layout (2.8 ps in the second build, 5.3 ps in
+  release 1.1), on a shift path in the coarse search (`u_motion.u_coarse.span1[40]` to
+  `span1[58]`, `SI`). The ECO stage repairs to a hold margin of 10 ps, but the route of
+  the changed nets moves the wires of kept nets and takes most of it back.
 * The views of this layout were not compared with release 1.1's (`make compare-views`),
   because the 1.1 views were not kept on this machine; the integration notes give this
   layout's figures.
-* During the second build a second make ran `cts` and `groute` in the same build folder
-  at the same time. Both were stopped in the detailed route, the global route's
-  database passed `equiv`, and the route and every later stage ran again from one make;
-  `cts.odb` and `groute.odb` rest on that (`runs/layout-1.2.rst`).
+* Sign-off's `rtl` check proves 23,575 of 23,643 registers' next states equal to the
+  RTL; the other 68 (among them `u_blend.u_lap_chroma.engine_data[11]`) rest on 64
+  random runs of 20,000 cycles with no difference.
 * The `scan_en` tree is four levels of its own, but repair and the clock gate copies
-  add buffers and loads below it: the latest `SE` pin sees the edge 589.5 ps after the
-  port at SS, and the worst transition is 225.1 ps (`make scan-enable-arrival`).
+  add buffers and loads below it: the latest `SE` pin sees the edge 631.9 ps after the
+  port at SS, and the worst transition is 225.5 ps (`make scan-enable-arrival`).
 * Sign-off's mutants check counts survivors 18 (u_arb_lvl2.read_access bit 3) and 110
   (chroma writer finished term); `make formal` proves both equivalent
   (`runs/mutants-survivors.rst`). A second draw of mutants (`--seed 2`, not the judged
@@ -153,8 +153,8 @@ keep-out check, their self-tests and `signoff run --early` on the placed databas
 bench's coarse-search bound against a slowed copy of the RTL (`make bench-selftest`),
 the proofs about the two mutant survivors (`make formal`) and their self-test, and the
 four-state check of the RTL with its self-test. It ends with a line `test: N passed, N
-failed`. In a clean clone of commit 0175b6c with an empty `HOME` it ended `test: 8
-passed, 0 failed` in 14 min 53 s.
+failed`. In a clean clone of commit 06ca1a5 with an empty `HOME` it ended `test: 8
+passed, 0 failed` in 17 min 50 s.
 
 The full flow is `make final`: it runs every stage and the two ECO stages after the
 detailed route (`make eco eco_route`), which extract the routed wires in a session of
@@ -168,8 +168,8 @@ the hand-off views (GDS, LEF, Liberty for SS, TT and FF in both modes, netlists,
 and SDC), and `make picture` the two pictures. `make signoff` builds all of it and judges it: the sign-off command runs and beside it the
 project's own steps (`make measure`, `scan-flush`, `power-shares`, `xcheck`,
 `views-check`, `check-floorplan-final` and `scan-enable-arrival`), and it prints
-one line for each; only `SIGNOFF PASS` counts as a pass. Its sign-off and steps took 34 min on the release 1.2 layout, after 2 h 24 min of
-stages from synthesis (`runs/layout-1.2.rst`); it took 2 h 45 min for release 1.1 from an
+one line for each; only `SIGNOFF PASS` counts as a pass. Its sign-off and steps took 34 to 38 min on the release 1.2 layout, after 2 h 19 min of
+stages from an empty `build/` (`runs/layout-1.2.rst`); it took 2 h 45 min for release 1.1 from an
 empty `build/` (`runs/release-1.1.rst`), 3 h 37 min for release 1.0.1, and about nine
 hours for an earlier build on a slower 15-core machine (`runs/clean-build.rst`);
 each stage keeps its database, and the command started again takes the build up from
@@ -178,7 +178,8 @@ aside. Each own step has a `-selftest` target that shows it failing on a bad inp
 `make paths` splits the worst paths of a sign-off run into clock, cell and wire shares,
 `make scan-enable-arrival` gives the `scan_en` tree's depth, the latest and earliest
 edge over every `SE` pin, the paths of least slack and the worst transition at SS and
-FF, and `make compare-views OLD_VIEWS=folder` lists how the LEF, the SS `func` model and
+FF, `make scan-port-figures` reads the scan ports' setup, hold and clock-to-output from
+the `shift` models, and `make compare-views OLD_VIEWS=folder` lists how the LEF, the SS `func` model and
 the input chains differ from an earlier release's views. `make formal` runs the proofs about the mutant
 survivors with SymbiYosys and Yices (about 2.5 minutes), and `make formal-selftest`
 shows each of them failing on a bad input (`runs/mutants-survivors.rst`). `build/` is
