@@ -204,5 +204,9 @@ the Integration notes (Test); at SS, ``clk`` to ``scan_out`` reads 433.8 to 519.
 ``scan_out[7]`` in the TT model was given ``scan_en`` as its related pin, the script
 stopped with "scan ports: FAIL scan_out[7] has no clock-to-output arc" and exit status 1.
 
+``make views-check-selftest`` on this build's views (01:55 to 01:59 UTC) passed: the
+abstract check caught all four planted faults (a moved pin, the two pixel ``tready``
+pins swapped, a shrunk outline, no M8 obstruction), and the arc check all four.
+
 Not run on this build: ``make compare-views`` (neither release 1.1's nor the second
 build's views were kept), a second DRC draw, and ``signoff run --release``.
