@@ -153,8 +153,8 @@ keep-out check, their self-tests and `signoff run --early` on the placed databas
 bench's coarse-search bound against a slowed copy of the RTL (`make bench-selftest`),
 the proofs about the two mutant survivors (`make formal`) and their self-test, and the
 four-state check of the RTL with its self-test. It ends with a line `test: N passed, N
-failed`. In a clean clone of commit 06ca1a5 with an empty `HOME` it ended `test: 8
-passed, 0 failed` in 17 min 50 s.
+failed`. In a clean clone of commit 42b2837 with an empty `HOME` it ended `test: 8
+passed, 0 failed` in 16 min 7 s (06ca1a5: the same in 17 min 50 s).
 
 The full flow is `make final`: it runs every stage and the two ECO stages after the
 detailed route (`make eco eco_route`), which extract the routed wires in a session of
