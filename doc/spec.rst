@@ -317,7 +317,7 @@ The handshake registers of ``m_pix``, ``s_hist`` and ``m_hist`` must drop at the
 edge that samples ``rst_n`` low while their unit's gate may be off, so they run on the
 free clock and load only in cycles in which that gate is enabled.
 
-Every flip-flop is a scan flip-flop, on 16 chains of 1,449 or 1,450. The chains are
+Every flip-flop is a scan flip-flop, on 16 chains of 1,450 or 1,451. The chains are
 cut from the placement in strips and, once the clock tree is built, ordered within
 each chain from late to early clock arrival, so that few shift hops need hold
 buffers. An AND with ``scan_en`` ends each chain, so ``scan_out`` is 0 outside shift as

@@ -100,7 +100,7 @@ loads, and a port buffer of its own on each `scan_out` port (`runs/layout-1.2.rs
 
 Open, in `signoff/pending`:
 
-* `size`: 101,380 cells without buffers and ties against the planned 50,000 (the check
+* `size`: 100,273 cells without buffers and ties against the planned 50,000 (the check
   allows 75,000), for `mctf` and for the chroma bypass ECO configuration
   (Specification, Size).
 
